@@ -533,6 +533,17 @@ registers. Every tile clock pin lies on the spine edge, next to the trunk. The t
 balanced to the tiles' insertion delay, and the SRAM clock pins are planned about 50 ps ahead of the register
 tree, because every SRAM input needs 50 ps of hold.
 
+The tree builder builds only the tree of the top's registers and clock gates. The tile and SRAM clock pins are
+taken off the clock net before it runs, because it hung the tiles on long wires, with up to 260 ps of slew at
+a tile pin and 90 ps between the tiles (run top 9). The tiles get a trunk of their own. Below the port's
+repeaters, a buffer at the centre of the spine drives one buffer on the spine to the west and one to the east,
+and each of these drives a buffer 20 um from each of its tiles' pins. Early tile branches are held back with
+delay buffers until the eight pins arrive within one delay buffer of each other. The trunk, or else the root
+of the register tree, is then delayed until the tiles' registers, which are clocked 219 ps after their pin at
+SS, line up with the top's registers within 10 ps. Each SRAM clock pin then gets a buffer of its own, joins the
+register tree at a point chosen to come about 110 ps early by the placement estimate, which reads new
+branches early, and is held back with delay buffers towards 50 ps ahead of the register mean.
+
 The tree builder leaves the branches behind clock gates, and the registers at the east edge, later than the
 rest of the top's registers, by up to 190 ps. After the tree is built, the top's flow therefore moves each clock
 gate, and then each last-level buffer, to another point of the tree or holds it back with delay buffers, until

@@ -10,10 +10,14 @@ sdc = ["constraints/bc7e_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/bc7e_tile_shift.sdc"]
 
+# A run on a copy of the results takes -D results=FOLDER.
+[vars]
+results = "build/bc7e_tile/results/asap7/bc7e_tile/base"
+
 [files]
-synth = "build/bc7e_tile/results/asap7/bc7e_tile/base/1_2_yosys.v"
-odb = "build/bc7e_tile/results/asap7/bc7e_tile/base/6_final.odb"
-gds = "build/bc7e_tile/results/asap7/bc7e_tile/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # The tile is tested inside the top's bench, which needs the SRAM model.
 [[macro]]

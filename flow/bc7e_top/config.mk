@@ -136,7 +136,7 @@ export CLOCK_LEAF_LIMIT_UM = 15
 # at most three moved cells a round and twelve loads in all.
 export BALANCE_TOLERANCE_PS = 12
 export BALANCE_LEAF_TOLERANCE_PS = 20
-export BALANCE_CHAIN_PS = 60
+export BALANCE_CHAIN_PS = 15
 export BALANCE_ROUNDS = 5
 export BALANCE_TAP_LIMIT_UM = 60
 export BALANCE_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
@@ -147,9 +147,24 @@ export BALANCE_REPEATER = BUFx8_ASAP7_75t_L
 export BALANCE_HOP_UM = 70
 export BALANCE_HOP_PS = 28
 export SRAM_CLOCK_LEAD_PS = 50
+export SRAM_CLOCK_AIM_EARLY_PS = 110
 export SRAM_CLOCK_TOLERANCE_PS = 10
+export SRAM_CLOCK_DELAY_PS = 25
 export SRAM_CLOCK_TAP_LIMIT_UM = 60
 export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+
+# Tile trunk (tile_clock.tcl): a driver 20 um from each tile pin, pins within one delay buffer of each other,
+# and the tiles' registers within 10 ps of the top's at SS. A tile's registers are clocked 219 ps after its
+# pin at SS (mean clock arrival of run "tile 7" at sign-off).
+export TILE_CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export TILE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
+export TILE_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export TILE_CLOCK_DELAY_PS = 17
+export TILE_CLOCK_DELAY_LIMIT = 30
+export TILE_CLOCK_STUB_UM = 20
+export TILE_CLOCK_LATENCY_PS = 219
+export TILE_CLOCK_TOLERANCE_PS = 10
+
 export CFG_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CFG_CLOCK_BALANCE_PS = 10
 export CFG_CLOCK_DELAY_LIMIT = 48

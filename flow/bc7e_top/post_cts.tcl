@@ -12,6 +12,10 @@ place_leaf_buffers $::env(CLOCK_LEAF_LIMIT_UM)
 # Balance the gated branches and the leaves to the register mean
 source $::env(TOP_FLOW_DIR)/balance_clock.tcl
 balance_clock core_clk
+
+# Build the tiles' own trunk and line it up with the registers
+source $::env(TOP_FLOW_DIR)/tile_clock.tcl
+build_tile_clock $::tile_clock_pins
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -51,8 +55,10 @@ foreach inst [$block getInsts] {
   if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
     continue
   }
-  # A buffer behind a clock gate would gate the SRAM too, and a delay buffer is too weak to share
-  if { [balance_domain $inst] ne "port:core_clk" || [string match balance_delay_* [$inst getName]] } {
+  # A buffer behind a clock gate would gate the SRAM too, a delay buffer is too weak to share, and a load on
+  # the tiles' trunk would move the tiles
+  if { [balance_domain $inst] ne "port:core_clk" || [string match balance_delay_* [$inst getName]]
+       || [string match tile_clock_* [$inst getName]] } {
     continue
   }
   set arrival [balance_pin_arrival "[$inst getName]/Y"]
@@ -77,6 +83,11 @@ puts [format "post_cts: core_clk register mean %.1f ps, SRAM clock target %.1f p
   [expr {$target * 1e12}]]
 set buffer_delay 15e-12
 set wire_delay_per_um 0.08e-12
+
+# Aim early, since delay buffers correct an early clock reliably
+# The estimate for a new branch reads early: in run top 9 the first choices came out 34 to 49 ps late, and
+# aimed 70 ps early they came out 20 ps early to 24 ps late.
+set aim [expr {$target - $::env(SRAM_CLOCK_AIM_EARLY_PS) * 1e-12}]
 set index 0
 set chosen [dict create]
 set chain [dict create]
@@ -97,7 +108,7 @@ foreach entry $::sram_clock_pins {
       set hops 0
       set estimate [expr {$arrival + $buffer_delay + $distance * $wire_delay_per_um}]
     }
-    set cost [expr {abs($estimate - $target) + 0.05e-12 * $distance}]
+    set cost [expr {abs($estimate - $aim) + 0.05e-12 * $distance}]
     if { $best eq "" || $cost < $best_cost } {
       set best $net
       set best_cost $cost
@@ -141,78 +152,29 @@ foreach entry $::sram_clock_pins {
   }
 }
 
-# Correct the taps from the measured arrivals
-# An early clock gets delay buffers. For a late one the wire delay of the SRAM's stub is calibrated from its
-# measured arrival, and an earlier tap is chosen with it. The buffer stays where it is and its input moves.
-set wire_floor 0.02e-12
-for {set round 1} {$round <= 3} {incr round} {
+# Hold the early clocks back with delay buffers ahead of each SRAM's buffer
+# A late clock is left as it is. In run top 9, moves to earlier taps on estimated wire delays made them
+# later, by up to 80 ps in one case, so the first choice aims early instead.
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
-  set moved 0
+  set delayed 0
   foreach entry $::sram_clock_pins {
     set inst_name [lindex $entry 0]
     set actual [balance_pin_arrival $inst_name/clk]
-    lassign [dict get $chosen $inst_name] old_net old_arrival old_x old_y
     set buffer_input [[clock_driver [[$block findInst $inst_name] findITerm clk]] findITerm A]
     lassign [iterm_location $buffer_input] x y
     set error [expr {$actual - $target}]
     puts [format "post_cts: round %d, %s clock %.1f ps from its target" $round $inst_name [expr {$error * 1e12}]]
-    if { abs($error) < $::env(SRAM_CLOCK_TOLERANCE_PS) * 1e-12 } {
+    if { $error > -$::env(SRAM_CLOCK_TOLERANCE_PS) * 1e-12 } {
       continue
     }
-
-    # Hold an early clock back with delay buffers ahead of the SRAM's buffer
-    if { $error < 0 } {
-      estimate_parasitics -placement
-      for {set index 0} {$index < round(-$error / $::balance_buffer_delay)} {incr index} {
-        balance_delay $buffer_input $x $y $::env(BALANCE_DELAY_BUFFER)
-      }
-      incr moved
-      continue
-    }
-
-    # Move a late clock to an earlier tap, through a repeater chain when no tap is within reach
-    set old_distance [expr {max(1.0, (abs($old_x - $x) + abs($old_y - $y)) / double($dbu))}]
-    set per_um [expr {max($wire_floor, ($actual - $old_arrival - $buffer_delay) / $old_distance)}]
-    set best ""
-    set best_cost ""
-    set best_hops 0
-    foreach tap $taps {
-      lassign $tap net arrival tap_x tap_y
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-      if { $distance > $::env(SRAM_CLOCK_TAP_LIMIT_UM) } {
-        set hops [expr {int(ceil($distance / $::env(BALANCE_HOP_UM)))}]
-        set estimate [expr {$arrival + $buffer_delay + $hops * $::balance_hop_delay}]
-      } else {
-        set hops 0
-        set estimate [expr {$arrival + $buffer_delay + $distance * $per_um}]
-      }
-      # Aim early by the tolerance, since delay buffers make up the rest
-      set aim [expr {$target - $::env(SRAM_CLOCK_TOLERANCE_PS) * 1e-12}]
-      if { $estimate > $aim } {
-        continue
-      }
-      set cost [expr {$aim - $estimate + $hops * 2e-12}]
-      if { $best eq "" || $cost < $best_cost } {
-        set best $tap
-        set best_cost $cost
-        set best_hops $hops
-      }
-    }
-    if { $best ne "" && [lindex $best 0] ne $old_net } {
-      $buffer_input disconnect
-      $buffer_input connect [lindex $best 0]
-      lassign $best net arrival tap_x tap_y
-      for {set hop 1} {$hop <= $best_hops} {incr hop} {
-        set share [expr {double($hop) / ($best_hops + 1)}]
-        balance_delay $buffer_input [expr {round($tap_x + ($x - $tap_x) * $share)}] \
-          [expr {round($tap_y + ($y - $tap_y) * $share)}] $::env(BALANCE_REPEATER) balance_repeater
-      }
-      dict set chosen $inst_name [list [$buffer_input getNet] \
-        [expr {$arrival + $best_hops * $::balance_hop_delay}] $x $y]
-      incr moved
+    # Round down below two thirds of a buffer, since a delay buffer here gives 25 to 33 ps at SS
+    for {set index 0} {$index < int(-$error / ($::env(SRAM_CLOCK_DELAY_PS) * 1e-12) + 0.33)} {incr index} {
+      balance_delay $buffer_input $x $y $::env(BALANCE_DELAY_BUFFER)
+      incr delayed
     }
   }
-  if { $moved == 0 } {
+  if { $delayed == 0 } {
     break
   }
 }
@@ -231,13 +193,20 @@ puts [format "post_cts: cfg_clk registers %.1f ps ahead of core_clk" [expr {$gap
 if { $gap > $::env(CFG_CLOCK_LIMIT_PS) * 1e-12 } {
   error "post_cts: cfg_clk gap above CFG_CLOCK_LIMIT_PS"
 }
+# Insert most of the gap at once, at the delay that the last batch gave each buffer
+set per_buffer 20e-12
 while { $gap > $::env(CFG_CLOCK_BALANCE_PS) * 1e-12 && $delays < $::env(CFG_CLOCK_DELAY_LIMIT) } {
-  insert_buffer -buffer_cell $::env(CFG_CLOCK_DELAY_BUFFER) -net [$cfg_net getName] \
-    -location [list [expr {$cfg_x / double($dbu)}] [expr {$cfg_y / double($dbu) - 2.0 * ($delays + 1)}]] \
-    -buffer_name cfg_clk_delay_$delays -net_name cfg_clk_delayed_$delays
-  incr delays
+  set batch [expr {max(1, min($::env(CFG_CLOCK_DELAY_LIMIT) - $delays, int(0.7 * $gap / $per_buffer)))}]
+  for {set index 0} {$index < $batch} {incr index} {
+    insert_buffer -buffer_cell $::env(CFG_CLOCK_DELAY_BUFFER) -net [$cfg_net getName] \
+      -location [list [expr {$cfg_x / double($dbu)}] [expr {$cfg_y / double($dbu) - 2.0 * ($delays + 1)}]] \
+      -buffer_name cfg_clk_delay_$delays -net_name cfg_clk_delayed_$delays
+    incr delays
+  }
   estimate_parasitics -placement
+  set last_gap $gap
   set gap [expr {[register_mean core_clk] - [register_mean cfg_clk]}]
+  set per_buffer [expr {max(5e-12, ($last_gap - $gap) / $batch)}]
   puts [format "post_cts: %d root delay buffers, gap %.1f ps" $delays [expr {$gap * 1e12}]]
 }
 
