@@ -220,7 +220,7 @@ So the static drop is met on both rails with the new mesh (2.73% and 2.40% in ru
 is removed. The grid analysis of the floorplan (``runs/top_route_4.rst``) had given 13.5 mV for the same tile.
 
 ``mutants`` ran on its own (``--only mutants -j 1``, 63 minutes) on the same RTL and passed: 90% of all (27 of
-30, one proved equivalent) and 80% of control (16 of 20). Its seven survivors have no new test yet:
+30, one proved equivalent) and 80% of control (16 of 20). Its seven survivors have no new test:
 
 .. code-block:: text
 
@@ -232,9 +232,45 @@ is removed. The grid analysis of the floorplan (``runs/top_route_4.rst``) had gi
    survivor 102 (control): rtl/bc7e_best.sv:132: u_tile5.u_best.best_found stuck at 0 in '!first_cand && best_found'
    survivor 108 (control): rtl/bc7e_refit.sv:142: u_tile7.u_refit.stage1_valid stuck at 1
 
+Each survivor was then applied by hand, one at a time and only in the instance named, to a Verilator build of
+the top bench with its assertions removed (as the mutant check reads the RTL), and the bench's 12 runs were
+traced at every output port in every cycle. Six survivors (9, 16, 18, 90, 102, 108) change internal state
+(from 1,532 to 362,857 cycles each) and no port in any run, and the reading of the RTL gives a reason for each:
+
+- 9: ``result_valid_q`` feeds only the idle status, which is also gated by the slot pointers being equal, and
+  a held result always has its slot allocated and not yet drained.
+- 16: with ``scan_en`` low the palette gate stays open, and the palette input is constant over every window,
+  so the palette registers load the same value. It can only show in a scan shift of the netlist.
+- 18: the feeder reads a block in two cycles with an idle cycle ahead of each pair, and ``read_side`` changes
+  only after the second read of a side's last block, so both words take the same side.
+- 90: the endpoint outputs hold the candidate's values from its valid cycle to the next decision, so the
+  inverted valid stores the same values one cycle later.
+- 102: the enabled candidates are always 0 to 11, 0 to 7 or 8 to 11 in order, so ``best_found`` differs only
+  at disabled candidates, which are never taken.
+- 108: the refit's stage 1 registers load every cycle, but their outputs are read only at the candidate's
+  compare, about 20 cycles later, while the refit output still holds that candidate's result.
+
+Survivor 98 changes the ports in 10 of the 12 runs: when the result for the next slot arrives in the cycle in
+which a slot is drained, the next block leaves one cycle later. Data, order, ``tlast``, counters and the
+48 cycles a block are unchanged. The interface guide gives only the steady-state rate, so no test written
+from it can fail on this mutant, and it stays a survivor. These six equivalences rest on the reasoning and
+the traces above, not on a proof.
+
 ``drc`` ran on a copy of the routed top before the ECO round (``--only drc -j 5 -D results=COPY``, 95 minutes)
 and passed. The deck ran on 591 of the die's 2,952 windows, and 187,150 markers lie in 17 rules that stock
 blocks break too. The repaired top has had no DRC run.
+
+The scan shift simulation of the repaired top's netlist (``scripts/scan_shift/scan_shift.tcl`` with the routed
+tile's netlist, the top's part of ``make scan-shift``, on two cores) passed: ten chains, the eight that pass
+run through the two chains of one tile each (8,670 flops), the top's ``core_clk`` chain of 4,005 and its
+``cfg_clk`` chain of 84, shifted for 11,365 cycles at 10 ns. Verilator took 16 minutes to translate the
+netlists, 28 to compile and 22 to simulate.
+
+.. code-block:: text
+
+   scan_shift: chain 8: 4005 flops inverting, as expected
+   scan_shift: chain 9: 84 flops not inverting, as expected
+   SCAN SHIFT PASS (0 of 10 chains fail)
 
 Flat timing with sign-off's extraction
 --------------------------------------

@@ -38,7 +38,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc -booth
+# No Booth recoding: the refit multiplies by slices of 3 to 6 bits, where recoding only adds cells. Without it
+# sign-off counts 69,424 cells instead of 77,220, and the placed tile's worst setup slack at SS is -4.7 ps
+# instead of -14.9 ps.
+export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # The reciprocal table is a 256 x 17 ROM, which synthesis maps to logic.
