@@ -21,6 +21,9 @@ HEX_DIGITS = 224
 EDGE_SIZE = 128
 EDGE_WINS_PER_CANDIDATE = 3
 SEARCH_LIMIT = 20000
+PLANE_NAMES = {"color_refit": "color", "alpha_refit": "alpha"}
+PLANE_CHANNELS = {"color_refit": (0, 1, 2), "alpha_refit": (3,)}
+BALANCED_CORNERS = ((0, 1, 2), (1, 0, 2), (2, 0, 1), (2, 1, 0), (0, 2, 1), (1, 2, 0))
 
 
 class VectorSet:
@@ -167,6 +170,59 @@ def singular_pattern(block, trace, color, alpha):
     return True
 
 
+def swapped_pack(block, trace, planes):
+    """Pack the candidate with the endpoints of the given planes swapped and its texels indexed again."""
+    config = model.CONFIGS[trace["candidate"]]
+    q0 = list(trace["refit_q0"])
+    q1 = list(trace["refit_q1"])
+    for plane in planes:
+        for ch in PLANE_CHANNELS[plane]:
+            q0[ch], q1[ch] = q1[ch], q0[ch]
+    color, alpha = model.build_palettes(config, q0, q1)
+    color_index, alpha_index, _ = model.choose_indices(model.rotated_texels(block, config.rotation), color, alpha)
+    swapped = dict(trace, refit_q0=q0, refit_q1=q1, color_index=color_index, alpha_index=alpha_index)
+    return model.pack(swapped)
+
+
+def order_sensitive(block, trace, plane):
+    """True when the plane is singular and its kept endpoints, swapped, would change the packed block."""
+    return trace[plane]["singular"] and swapped_pack(block, trace, (plane,)) != model.pack(trace)
+
+
+def tie_block(rng):
+    """Place most texels at the middle of a small color box and a few on balanced corners, alpha 0 or 255.
+
+    A corner with one channel at each end of the box and the third in the middle is equally far from the two
+    middle palette entries, and so is a middle texel, so every texel can take the lower one through a tie."""
+    low = rng.randrange(0, 240)
+    high = low + 2 * rng.randint(1, min(8, (255 - low) // 2))
+    middle = (low + high) // 2
+    corners = [rng.choice(BALANCED_CORNERS) for _ in range(rng.choice((2, 2, 3, 4)))]
+    texels = [[(low, high, middle)[k] for k in corner] for corner in corners]
+    texels += [[middle] * 3 for _ in range(16 - len(corners))]
+    rng.shuffle(texels)
+    rotation = rng.getrandbits(2)
+    return [model.channels_texel(model.rotate(t + [255 * rng.getrandbits(1)], rotation)) for t in texels]
+
+
+def alpha_step_block(rng):
+    """Take a block that a mode 4 candidate with 2-bit alpha indices represents, and give its alpha two
+    adjacent values.
+
+    Where the two values quantize to neighbouring 6-bit codes, the lower one sits on index 1 and the upper
+    one ties between indices 1 and 2."""
+    candidate = rng.choice((1, 3, 5, 7))
+    rotation = model.CONFIGS[candidate].rotation
+    channel = rotation - 1 if rotation else 3
+    low = rng.randrange(255)
+    block = []
+    for value in representable_block(rng, candidate, rng.randint(0, 1)):
+        channels = model.texel_channels(value)
+        channels[channel] = low + rng.getrandbits(1)
+        block.append(model.channels_texel(channels))
+    return block
+
+
 def narrow_block(rng, spans):
     base = [rng.getrandbits(8) for _ in range(4)]
     return [texel(*[base[ch] + rng.randint(0, spans[ch]) for ch in range(4)]) for _ in range(16)]
@@ -261,6 +317,21 @@ def edge_set():
             vector_set.add(block, "win %d" % candidate, traces)
             wins[candidate] += 1
             noise = (noise + 1) % 4
+
+    # Find winners whose singular plane has a tied texel
+    # A tie goes to the lower index, so these blocks show the order of the endpoints that a singular plane
+    # keeps. Only mode 4 with 2-bit alpha indices has such alpha planes. The blocks take a seed of their own,
+    # so that the fill below starts as before.
+    order_rng = random.Random(0xBC7E0005)
+    for (mode4, mode5), enable_name in zip(ENABLES, ENABLE_NAMES):
+        for plane, generator, count in (("color_refit", tie_block, 3), ("alpha_refit", alpha_step_block, 2)):
+            if plane == "alpha_refit" and not mode4:
+                continue
+            for _ in range(count):
+                block, traces = search(order_rng, generator,
+                                       lambda b, tr: order_sensitive(b, model.best_candidate(tr, mode4, mode5), plane),
+                                       "endpoint order")
+                vector_set.add(block, "order %s %s" % (PLANE_NAMES[plane], enable_name), traces)
 
     # Fill with near-representable blocks of any candidate
     while len(vector_set.blocks) < EDGE_SIZE:

@@ -115,6 +115,12 @@ def check_coverage(vector_set, results):
         results.check(any(gen_vectors.singular_pattern(block, trace, color, alpha)
                           for block, trace in zip(vector_set.blocks, winners)),
                       "edge: no varying block with singular color %s alpha %s" % (color, alpha))
+    for (mode4, mode5), name in zip(gen_vectors.ENABLES, gen_vectors.ENABLE_NAMES):
+        for plane in ("color_refit", "alpha_refit") if mode4 else ("color_refit",):
+            results.check(any(gen_vectors.order_sensitive(block, model.best_candidate(traces, mode4, mode5), plane)
+                              for block, traces in zip(vector_set.blocks, vector_set.traces)),
+                          "edge: no %s winner whose singular %s plane shows the endpoint order"
+                          % (name, gen_vectors.PLANE_NAMES[plane]))
 
 
 def check_set(cases, name, results):
