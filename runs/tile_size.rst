@@ -73,4 +73,7 @@ A is valid only while refit inputs come at least ten cycles apart, that is at ``
 part of the RTL. The setting change alone meets the limit with 3.6% to spare.
 
 While the prototypes were tested, a fault planted on the refit's singular-system path (the first-pass
-endpoints swapped) passed all 15 bench items, so the bench does not reach that path with an observable result.
+endpoints swapped) passed all 15 bench items. Swapped endpoints give the same palette in reverse order, and the
+anchor fix then restores the same 128 bits, unless a texel ties between two palette entries. The edge set now
+has 13 blocks whose winner keeps singular endpoints with a tied texel (``model/gen_vectors.py``), and with the
+same fault planted the bench fails its edge and back-pressure runs, at the blocks that the model predicts.
