@@ -154,15 +154,15 @@ export SRAM_CLOCK_TAP_LIMIT_UM = 60
 export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 
 # Tile trunk (tile_clock.tcl): a driver 20 um from each tile pin, pins within one delay buffer of each other,
-# and the tiles' registers within 10 ps of the top's at SS. A tile's registers are clocked 219 ps after its
-# pin at SS (mean clock arrival of run "tile 7" at sign-off).
+# and the tiles' registers within 10 ps of the top's at SS. A tile's registers are clocked 228.5 ps after its
+# pin at SS (mean of run "tile 8" on the flow's extraction, scripts/reports/clock_latency.tcl).
 export TILE_CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export TILE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
 export TILE_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export TILE_CLOCK_DELAY_PS = 17
 export TILE_CLOCK_DELAY_LIMIT = 30
 export TILE_CLOCK_STUB_UM = 20
-export TILE_CLOCK_LATENCY_PS = 219
+export TILE_CLOCK_LATENCY_PS = 229
 export TILE_CLOCK_TOLERANCE_PS = 10
 
 export CFG_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
