@@ -2,9 +2,11 @@
 
 # The builder leaves the top's registers over about 190 ps of latency: gated branches hang one subtree
 # below their clock gate, and the registers at the east and west edges sit behind long-wire repeaters.
-# Each clock gate, and then each last-level buffer, is moved to another point of the tree, or delayed,
-# until its registers' mean latency lies within BALANCE_TOLERANCE_PS of the mean of all registers.
-# A buffer below a clock gate only moves within that gate's branch.
+# Each clock gate is moved to another point of the tree, or delayed, until its registers' mean latency lies
+# within BALANCE_TOLERANCE_PS of the mean of all registers. A buffer below a clock gate only moves within
+# that gate's branch. The last-level buffers are then only delayed, up to the latest of them: a leaf that
+# joins an earlier tap loads it and makes every leaf below it late, which on the 695 um die (run top 11's
+# first tree) took a gated branch of the feeder from 30 to 110 ps late in one round.
 
 set ::balance_block [ord::get_db_block]
 set ::balance_dbu [$::balance_block getDbUnitsPerMicron]
@@ -168,6 +170,13 @@ proc balance_round { clock kind tolerance tap_limit_um target } {
   set mean [expr {$sum / [dict size $latencies]}]
   if { $target eq "" } {
     set target $mean
+  } elseif { $target eq "latest" } {
+    # Half the tolerance below the latest group, so that it needs no delay
+    set target -Inf
+    dict for {name times} $groups {
+      set target [expr {max($target, [tcl::mathop::+ {*}$times] / [llength $times])}]
+    }
+    set target [expr {$target - $tolerance / 2}]
   }
 
   # Tree cell outputs, each a tap at its measured arrival
@@ -226,6 +235,9 @@ proc balance_round { clock kind tolerance tap_limit_um target } {
   }
   set ::balance_delayed [dict create]
   set ::balance_chained [dict create]
+  if { $kind eq "leaf" } {
+    return [balance_leaf_delays $groups $target $tolerance $mean $worst]
+  }
   set wire_per_um 0.1e-12
   set buffer_delay $::balance_buffer_delay
   set hop_um $::env(BALANCE_HOP_UM)
@@ -337,11 +349,148 @@ proc balance_round { clock kind tolerance tap_limit_um target } {
   }
   puts [format "balance_clock: %s round, register mean %.1f ps, target %.1f ps, worst group %.1f ps off, %d moved, %d delayed" \
     $kind [expr {$mean * 1e12}] [expr {$target * 1e12}] [expr {$worst * 1e12}] $moved $delayed]
-  return [list [expr {$moved + $delayed}] $mean]
+  return [list [expr {$moved + $delayed}] $mean $target]
 }
 
-# Clock gates follow the mean as it moves. The leaves are then held to the mean found before their first
-# round, since each delay buffer raises the mean and would make the others early in turn.
+# Ancestors of a tree cell that are themselves register groups, nearest first
+proc balance_group_ancestors { inst groups } {
+  set ancestors {}
+  set current $inst
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [balance_driver [balance_clock_input $current]]
+    if { $driver eq "" } {
+      break
+    }
+    if { [dict exists $groups [$driver getName]] } {
+      lappend ancestors [$driver getName]
+    }
+    set current $driver
+  }
+  return $ancestors
+}
+
+# Move the registers on a tree cell's output behind a chain of delay buffers of their own
+proc balance_split { inst count } {
+  global balance_block balance_dbu
+  set net [[balance_clock_output $inst] getNet]
+  set registers {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [string match BUF* $master] || [string match INV* $master] || [string match ICG* $master] } {
+      continue
+    }
+    lappend registers $iterm
+    lassign [balance_location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if { [llength $registers] == 0 } {
+    return
+  }
+  set x [expr {$sum_x / [llength $registers]}]
+  set y [expr {$sum_y / [llength $registers]}]
+  # The buffer next to the registers is as strong as the tree cell that drove them
+  set master [$inst getMaster]
+  set name balance_delay_$::balance_delays
+  incr ::balance_delays
+  set buffer [odb::dbInst_create $balance_block $master $name]
+  set own_net [odb::dbNet_create $balance_block ${name}_net]
+  $own_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $own_net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $own_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  for {set index 1} {$index < $count} {incr index} {
+    balance_delay [$buffer findITerm A] $x $y $::env(BALANCE_DELAY_BUFFER)
+  }
+}
+
+# Leaves are only held back, to the latest group. A last-level buffer can drive further buffers beside its
+# registers, so whatever it is delayed by also delays every group below it: groups are planned from the
+# root down, each takes what its ancestors were given this round off its own need, and a group with groups
+# below it is delayed no more than the earliest of them still needs.
+proc balance_leaf_delays { groups target tolerance mean worst } {
+  global balance_block
+  set need [dict create]
+  set ancestors [dict create]
+  set below [dict create]
+  dict for {name times} $groups {
+    dict set need $name [expr {$target - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set list [balance_group_ancestors [$balance_block findInst $name] $groups]
+    dict set ancestors $name $list
+    foreach ancestor $list {
+      dict lappend below $ancestor $name
+    }
+  }
+  set order [lsort -integer -index 1 [lmap name [dict keys $groups] {list $name [llength [dict get $ancestors $name]]}]]
+  set added [dict create]
+  set delayed 0
+  set capped 0
+  foreach entry $order {
+    set name [lindex $entry 0]
+    set upstream 0.0
+    foreach ancestor [dict get $ancestors $name] {
+      if { [dict exists $added $ancestor] } {
+        set upstream [expr {$upstream + [dict get $added $ancestor]}]
+      }
+    }
+    set amount [expr {[dict get $need $name] - $upstream}]
+    if { [dict exists $below $name] } {
+      foreach other [dict get $below $name] {
+        set other_amount [expr {[dict get $need $other] - $upstream}]
+        if { $other_amount < $amount } {
+          set amount $other_amount
+          incr capped
+        }
+      }
+    }
+    set inst [$balance_block findInst $name]
+    set count 0
+    if { $amount >= $tolerance / 2 } {
+      set count [expr {int(round($amount / $::balance_buffer_delay))}]
+    }
+    if { $count > 0 } {
+      set input [balance_clock_input $inst]
+      lassign [balance_location $input] x y
+      for {set index 0} {$index < $count} {incr index} {
+        balance_delay $input $x $y $::env(BALANCE_DELAY_BUFFER)
+      }
+      dict set added $name [expr {$count * $::balance_buffer_delay}]
+      # Only a group that nothing above it moved measures the delay buffer in the next round
+      if { $upstream == 0.0 } {
+        dict set ::balance_delayed $name [list [expr {-[dict get $need $name]}] $count]
+      }
+      incr delayed
+      puts [format "balance_clock: leaf %s %+.1f ps (%.1f ps above it), %d delay buffers" $name \
+        [expr {-[dict get $need $name] * 1e12}] [expr {$upstream * 1e12}] $count]
+    }
+    # A group held back less than its own registers need, for a group below it, hands its registers to a
+    # delay chain of their own on its output
+    set rest [expr {[dict get $need $name] - $upstream - $count * $::balance_buffer_delay}]
+    set split [expr {int(round($rest / $::balance_buffer_delay))}]
+    if { [dict exists $below $name] && $rest >= $tolerance / 2 && $split > 0 } {
+      balance_split $inst $split
+      incr delayed
+      puts [format "balance_clock: leaf %s registers %+.1f ps behind a chain of %d delay buffers of their own" \
+        $name [expr {-$rest * 1e12}] $split]
+    }
+  }
+  puts [format "balance_clock: leaf round, register mean %.1f ps, target %.1f ps, worst group %.1f ps off, %d delayed, %d held to a group below" \
+    [expr {$mean * 1e12}] [expr {$target * 1e12}] [expr {$worst * 1e12}] $delayed $capped]
+  return [list $delayed $mean $target]
+}
+
+# Clock gates follow the mean as it moves. The leaves are then held to the latest leaf found before their
+# first round, since each delay buffer raises the mean and would make the others early in turn.
 proc balance_clock { clock } {
   for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
     lassign [balance_round $clock gate [expr {$::env(BALANCE_TOLERANCE_PS) * 1e-12}] \
@@ -350,13 +499,10 @@ proc balance_clock { clock } {
       break
     }
   }
-  set target ""
+  set target latest
   for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
     lassign [balance_round $clock leaf [expr {$::env(BALANCE_LEAF_TOLERANCE_PS) * 1e-12}] \
-      $::env(BALANCE_TAP_LIMIT_UM) $target] changes mean
-    if { $target eq "" } {
-      set target $mean
-    }
+      $::env(BALANCE_TAP_LIMIT_UM) $target] changes mean target
     if { $changes == 0 } {
       break
     }

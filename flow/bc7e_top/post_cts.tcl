@@ -223,6 +223,10 @@ foreach entry $::sram_clock_pins {
   puts [format "post_cts: %s clock %.1f ps ahead of the register mean" $name $lead]
 }
 
+# Read the SDC again, so that the port budgets count from the registers' mean on the finished tree
+# (each budget refers to the register pin nearest the mean when it is read, and the trees above moved them)
+source $::env(FLOW_SDC_FILE)
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
