@@ -250,3 +250,25 @@ that the stage was not reached.
      - passes before the ECO
      - -
      - Top route, fourth
+   * - top 10
+     - top
+     - as top 9; own tile trunk, SRAM clocks aimed early (commit ``0e3d473``), tile 7's views
+     - detailed route (stopped: the machine was replaced)
+     - +0.22 (global route)
+     - 0
+     - 314 hold buffers after the tree, 326 at global route
+     - 0
+     - -
+     - -
+     - Top route, fifth
+   * - tile 8
+     - tile
+     - as tile 7; synthesis without Booth recoding
+     - GDS
+     - +18.2 (flow)
+     - 0
+     - met (flow)
+     - 0
+     - 0
+     - 10,515
+     - Tile size; Sign-off runs
