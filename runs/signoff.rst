@@ -190,7 +190,8 @@ Run "tile 8" is the tile synthesized without Booth recoding (``runs/tile_size.rs
 ``build/`` and routed to GDS (commit ``707e6a2`` for the RTL and flow). The first whole run
 (``signoff run signoff/bc7e_tile.toml -j 3``) failed only on the open row of the tile's cell count, which
 nothing failed under any more, and on ``record``, whose figures were tile 7's. The row was removed, and the whole
-run again with ``--record`` (commit ``03a41bb``, 54 minutes on cores 0 to 6) gave:
+run again with ``--record`` (commit ``f27a125``, whose tile inputs are those of ``707e6a2``; 54 minutes on
+cores 0 to 6) gave:
 
 .. code-block:: text
 
