@@ -211,7 +211,42 @@ dict for {name terminals} $after {
 puts "eco: $touched nets to route again"
 
 # Route the changed nets and fill the rows again
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a cell that the legalization left beside a
+# new one (run top 11: u_collector/slot_written_q[444]/SE, ten minutes in). The pin is read from the log, the
+# wires of every net on its cell are taken off, and the router runs again, at most ECO_ROUTE_TRIES times.
+set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+set route_try 1
+while { [catch {
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+} message] } {
+  set pins {}
+  after 2000
+  if { [file exists $log_file] } {
+    set stream [open $log_file]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+  }
+  set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 1}]
+  if { [llength $pins] == 0 || $route_try >= $tries } {
+    error "eco: detailed_route stopped in try $route_try: $message"
+  }
+  set pin_name [string map {\\ ""} [lindex $pins end]]
+  set cut [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+  if { $inst eq "NULL" } {
+    error "eco: detailed_route stopped on $pin_name, whose cell is not found"
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  incr route_try
+  puts "eco: detailed_route stopped on $pin_name; wires of $cleared nets on its cell taken off, try $route_try"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
