@@ -230,9 +230,14 @@ while { [catch {
   if { [llength $pins] == 0 || $route_try >= $tries } {
     error "eco: detailed_route stopped in try $route_try: $message"
   }
-  set pin_name [string map {\\ ""} [lindex $pins end]]
+  # The log writes the cell's name as the database holds it, with its brackets escaped
+  set pin_name [lindex $pins end]
   set cut [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+  set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
   if { $inst eq "NULL" } {
     error "eco: detailed_route stopped on $pin_name, whose cell is not found"
   }
