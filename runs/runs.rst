@@ -272,3 +272,14 @@ that the stage was not reached.
      - 0
      - 10,515
      - Tile size; Sign-off runs
+   * - top 11
+     - top
+     - as top 10; tile 8's views, 695 x 400 um die, leaves held back to the latest (commit ``f27a125``)
+     - GDS; ECO round not ended
+     - met at SS, TT and FF (sign-off)
+     - 0
+     - -88.2 ps at SS, -47.5 ps at FF (sign-off); 9,126 hold buffers after the tree
+     - 0
+     - no result (run stopped for lack of memory)
+     - -
+     - Top route, fifth; Sign-off runs

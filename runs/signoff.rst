@@ -343,3 +343,25 @@ Setup agrees with the view-based run (-272.3 ps, 73 endpoints). Hold at FF on th
 in run "top 8", and the extraction does not explain that gap. The sign-off hold path into ``u_tile0`` shows
 260 ps of slew at FF on the tile's clock pin, which the views, written with an ideal clock slew, do not follow.
 That is a likely cause and has not been proved.
+
+Top, run "top 11" before its ECO round
+--------------------------------------
+
+``signoff run signoff/bc7e_top.toml -j 3 -D results=COPY --only`` with every check but ``mutants`` and ``drc``,
+on a copy of the routed top of ``runs/top_route_5.rst`` taken before its ECO round (commit ``f27a125``, 40
+minutes on cores 0 to 6, beside the ECO). Verdict ``SIGNOFF FAIL``, 23 passed:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, crossings, placement, parasitics, corners, rtl, grid, coverage,
+         power, lvs, exceptions, constrained, sdc, bench (16 of 16), macros, gatesim (24 of 24), ir, routing, levels
+   FAIL  clocks       pending/*: nothing fails under the pending row bc7e_top:clocks: remove the row
+   OPEN  slack        hold/func/SS: -0.088233 ns, u_collector/skid_last_q to u_collector/write_data_q[18]/SI; 155 of 11123 endpoints miss
+                      hold/func/TT: -0.063136 ns, 160 endpoints; hold/func/FF: -0.047513 ns, 179 endpoints (shift mode alike)
+   OPEN  electrical   slew/func/SS: 9 pins over; worst place12553/Y 0.3522 ns (at most 0.32)
+
+Setup passes at every corner in both modes, and port skew passes: the row of the port skew miss was removed.
+``levels`` passes now that the tile's run is ``SIGNOFF PASS``. ``drc`` ran on the same copy in a run of its own
+(``--only drc -j 3``) and was killed by the kernel for lack of memory beside the ECO's router and this run; it has
+no result. The scan shift simulation of the same netlist stopped in its C++ compilation for the same reason.
+Flat timing, the four-state reset simulation and the routed reports were not run on this top.

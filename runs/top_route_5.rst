@@ -77,3 +77,30 @@ Routing
    finish   worst slack max 0.34, hold violation count 287, max slew violation count 9 (flow's extraction)
 
 The tree step took 6 minutes, global route 10 and detailed route 51.
+
+Sign-off before the ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/signoff.rst`` gives the sign-off run on a copy of this routed top: setup and port skew pass, hold misses
+by 88.2 ps at SS and 47.5 ps at FF, max slew by 32 ps on 9 pins.
+
+Routed-database ECO
+~~~~~~~~~~~~~~~~~~~
+
+``make top-eco TOP_ECO_ROUNDS=1`` took sign-off's extraction of the routed top and repaired it:
+
+.. code-block:: text
+
+   eco: before, slow corner: worst setup slack 0.34 ps, worst hold slack -88.23 ps, 155 hold endpoints below 0
+   eco: before, fast corner: worst setup slack 209.09 ps, worst hold slack -47.51 ps, 179 hold endpoints below 0
+   eco: after repair, on the parasitics read and estimates for changed nets, slow corner: worst setup slack 42.59 ps, worst hold slack 24.08 ps, 0 hold endpoints below 0
+   eco: after repair, on the parasitics read and estimates for changed nets, fast corner: worst setup slack 206.14 ps, worst hold slack 20.01 ps, 0 hold endpoints below 0
+   eco: 2196 cells added, 69 cells resized
+   eco: 4100 nets to route again
+
+Its router stopped ten minutes in on a pin without an access point (DRT-1231,
+``u_collector/slot_written_q[444]/SE``). ``flow/scripts/eco.tcl`` now reads the pin from the log, takes the wires
+off every net of its cell and routes again, up to ``ECO_ROUTE_TRIES`` times. The round was then run again by
+hand with the make target's own commands on the extraction already made (the target skips a round once
+``5_route_routed.odb`` exists). Its second try stopped on ``u_collector/write_data_q[81]/SI`` and went on to a
+third, which had not ended when this record was written; the round has no result here.

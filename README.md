@@ -9,76 +9,68 @@ registers. `LANES` is 1, so the array encodes a block every 48 cycles.
 
 ![Routed tile](runs/bc7e_tile_route.png)
 
-The picture shows the routed tile of run "tile 7" in `runs/runs.rst`, with its pins on the south (spine)
-edge. `runs/bc7e_top_route.png` shows the routed top of run "top 9" after its ECO round, under its M8 and M9 mesh.
+The picture shows the routed tile of run "tile 8" in `runs/runs.rst`, with its pins on the south (spine)
+edge. `runs/bc7e_top_route.png` shows the routed top of run "top 11" before its ECO round, under its M8 and M9
+mesh.
 
 ## Status
 
-The design is not signed off. The RTL of both levels, the testbench and the flow of both levels through
-routing and a routed-database ECO exist at full size, and both levels were rebuilt from a clean `build/` on a
-new machine.
+The tile is signed off; the top is not. Both levels were rebuilt from a clean `build/` on a replacement
+machine in this session, the tile as run "tile 8" and the top as run "top 11". The figures below come from
+commit `f27a125` (flow and RTL of both runs; the RTL is that of `aba7718`) and are recorded run by run in
+`runs/`.
 
-The tile (run "tile 7", rebuilt) is routed to GDS, and its whole sign-off run is `SIGNOFF OPEN` with 25 checks
-passed. Its one open item is its cell count (82,968 synthesized cells, 77,220 as sign-off counts them, against
-72,000). The rebuild repeated every sign-off figure of the earlier run exactly. Scan shift, the four-state reset
-simulation and the hand-off views of the tile are done.
+The tile (run "tile 8", synthesized without Booth recoding, 131.76 um square) is `SIGNOFF PASS`: its whole
+sign-off run, both modes, passed 26 checks (`runs/signoff.rst`). Its scan shift simulation, four-state reset
+simulation and the project's reports pass on the same netlist.
 
-The top (run "top 9", `runs/top_route_4.rst`) has a wider M8 and M9 mesh, a larger hold margin and slew and
-capacitance margins in its repair. It is routed to GDS with 0 routing violations, and one ECO round was run on
-the routed database. The sign-off run of every check but `mutants` and `drc` on the ECO's result
-(`runs/signoff.rst`) passed structure, crossings, equivalence, the bench, coverage, 24 of 24 gate-level runs,
-LVS, the routing check, the grid, power and the SDC checks. It missed setup by 272 ps at SS on 73 SRAM write
-data inputs, behind chains of hold buffers that the ECO round added, hold by 12.0 ps at FF (220 endpoints,
-feeder to tiles), port skew (87.6 ps against 47 ps at SS) and max slew on 3 pins (349 ps). The `mutants` check
-passed on the same RTL in a run of its own (90% and 80%). DRC ran on the routed database before the ECO round
-and passed, with the markers that stock blocks also have set aside. The static drop with every tile at its own
-21.54 mW is 1.71% on VDD and 1.22% on VSS, which meets the 2% limit. The top's `levels` check cannot pass while the tile is open on its cell
-count.
+The RTL is frozen at commit `aba7718` (`runs/rtl_freeze.rst`, with the outlines of both levels as built: tile
+131.76 x 131.76 um, top 695 x 400 um).
 
-Flat timing now reads sign-off's own extraction of each level. On the repaired top of run "top 9" it agrees
-with the view-based setup (-272.3 ps at SS), but reads hold at FF 21 ps worse on the paths into the tiles
-(-33.0 ps against -12.0 ps, `runs/signoff.rst`), so the gap that run "top 8" showed is not explained by the
-extraction alone. The tile views take an ideal clock slew, while sign-off reads 260 ps at FF on the clock pin of
-`u_tile0`; that is a likely cause and has not been proved.
-
-The figures come from commit `66515fd` and later commits of this session, run by run as `runs/` names them.
+The top (run "top 11", `runs/top_route_5.rst`) is routed to GDS with 0 routing violations on the tile 8 views.
+Its clock tree now holds the last-level buffers back to the latest one instead of moving them, which ends the
+leaf groups within 10 ps of each other at SS, but hold repair after the tree added 9,126 buffers. The sign-off
+run of every check but `mutants` and `drc` on the routed top before its ECO round gave `SIGNOFF FAIL`: 23
+checks passed, among them setup at every corner, port skew (the `clocks` failure is only the command's demand
+to remove the open row, which nothing fails under any more), the bench, coverage, 24 of 24 gate-level runs,
+equivalence, LVS, the routing check, IR drop and `levels`. Hold misses by 88.2 ps at SS and 47.5 ps at FF
+(155 and 179 endpoints, scan inputs in `u_collector` first), and max slew by 32 ps on 9 pins. Its ECO round
+repairs these on sign-off's extraction (0 hold endpoints below 0 on its own estimate); its routing stopped
+twice on pins without access points, which `flow/scripts/eco.tcl` now clears and routes again, and had not
+ended when these figures were written. The top's DRC run on the same database was stopped for lack of memory
+and has no result, and its scan shift simulation stopped in compilation for the same reason; on run "top 9"
+both had passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, `cycles_per_block * LANES` | at most 48 | 48 (48 cycles per block, `LANES` 1) | bench `test=workload` |
-| Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 9 and tile 7 sign-off runs |
-| Coverage, lines and branches | at least 90% | tile 100% and 100%; top 100% and 99.7% | tile 7, rebuilt, and top 9 ECO 1 sign-off runs |
-| Mutants caught, tile | at least 85%, 70% in control | 86.7% (26 of 30), 80% (16 of 20) | tile 7, rebuilt |
-| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 80% (16 of 20), 7 survivors listed in `runs/signoff.rst` | top 9 mutants run |
-| Tile IR drop | at most 1% | 0.26% | tile 7 sign-off run |
+| Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 11 and tile 8 sign-off runs |
+| Coverage, lines and branches | at least 90% | passes at both levels | tile 8 and top 11 sign-off runs |
+| Mutants caught, tile | at least 85%, 70% in control | 86.7% (26 of 30), 80% (16 of 20) | tile 8 |
+| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 80% (16 of 20), 7 survivors listed in `runs/signoff.rst` | top 9 mutants run, same RTL |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile 8 |
+| Tile setup and hold at SS, TT and FF, routed | no violation | met, 20.3 ps setup, 8.2 ps hold | tile 8 |
+| Tile cells | at most 72,000 (1.5 x 48,000) | passes (73,582 synthesized; sign-off's count is under the limit) | tile 8 |
+| Tile IR drop, DRC, LVS, gate-level bench | at most 1%, clean, clean, every run | pass, 24 of 24 | tile 8 |
 | Refit latency | at most 16 cycles | 16 (tile assertion in every bench run) | bench |
-| Tile setup and hold at SS, TT and FF, routed | no violation | met, 12.8 ps setup, 7.8 ps hold (sign-off `slack`) | tile 7, rebuilt |
-| Tile clock pin slew, max slew | 60 ps at TT, 320 ps | met (sign-off `clocks`, `electrical`) | tile 7, rebuilt |
-| Tile equivalence to the RTL | every register paired | passes (sign-off `rtl`) | tile 7, rebuilt |
-| Tile DRC and LVS | clean | pass | tile 7, rebuilt |
-| Tile gate-level bench | every run passes | 24 of 24 | tile 7, rebuilt |
-| Tile fanout, feeder bus and steering | at most 24 loads | 8 and 17 | tile 7, `scripts/reports/fanout.tcl` |
-| Refit stage balance | 55% to 95% of the period | 69.7% to 91.8% | tile 7, `scripts/reports/stage_balance.tcl` |
-| Tile SLVT share | at most 32% | 20.4% | tile 7, `flow/scripts/slvt_share.tcl` |
-| Tile shape and utilization | square, 60% | 137.16 um square, 60% at the start, 63% routed | tile 7 |
-| Tile cells | at most 72,000 (1.5 x 48,000) | 77,220, open | tile 7, rebuilt |
-| Top setup at SS, routed | no violation | -272 ps, 73 endpoints (SRAM write data), open | top 9 ECO 1 |
-| Top hold at SS, TT and FF, routed | no violation | -12.0 ps at FF, 220 endpoints, open | top 9 ECO 1 |
-| Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | 87.6 ps, 166 of 393 port registers, failed; clock pin slew passes | top 9 ECO 1 |
-| Top max slew and capacitance at SS | 320 ps, 23.04 fF | 349 ps on 3 pins, open; capacitance passes | top 9 ECO 1 |
-| Top IR drop, static | at most 2% | 1.71% on VDD, 1.22% on VSS, each tile at 21.54 mW | top 9 ECO 1, `--only power,ir,levels` |
-| Top DRC | no class beyond a stock block's | passes | top 9 before its ECO |
-| Top LVS, routing check | clean | pass | top 9 ECO 1 |
-| Top gate-level bench | every run passes | 24 of 24 | top 9 ECO 1 |
-| Control outputs after reset | never unknown | pass at both levels | `make reset-x` on tile 7, rebuilt, and top 9 ECO 1 |
-| Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | 5, 8.0%, 0 shapes, floorplan check passes | top 9 ECO 1, `make top-reports` |
-| Sign-off at both levels | SIGNOFF PASS | not passed, see `runs/signoff.rst` | |
+| Tile fanout, feeder bus and steering | at most 24 loads | 8 and 17 | tile 8, `scripts/reports/fanout.tcl` |
+| Refit stage balance | 55% to 95% of the period | 67.5% to 89.7% | tile 8, `scripts/reports/stage_balance.tcl` |
+| Tile SLVT share | at most 32% | 19.6% | tile 8, `flow/scripts/slvt_share.tcl` |
+| Top setup at SS, TT and FF, routed | no violation | met | top 11 before its ECO |
+| Top hold at SS, TT and FF, routed | no violation | -88.2 ps at SS, -47.5 ps at FF, open | top 11 before its ECO |
+| Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | pass | top 11 before its ECO |
+| Top max slew and capacitance at SS | 320 ps, 23.04 fF | 352 ps on 9 pins, open; capacitance passes | top 11 before its ECO |
+| Top IR drop, static | at most 2% | passes | top 11 before its ECO |
+| Top DRC | no class beyond a stock block's | no result on top 11 (run stopped for lack of memory); passed on top 9 | |
+| Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 before its ECO |
+| Control outputs after reset | never unknown | tile passes (tile 8); top passed on top 9 ECO 1, not run on top 11 | `make reset-x` |
+| Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | floorplan check passes on the placed top 11; the routed reports were not run on top 11 (top 9 ECO 1: 5, 8.0%, 0 shapes) | |
+| Sign-off at both levels | SIGNOFF PASS | tile passes; top not passed | |
 
-Open items, with their figures, stand in `signoff/pending` and in the run records. The main open items are the
-top's setup at the SRAM write data inputs, which the ECO's hold buffers broke, its port skew and remaining hold
-and slew misses, a second ECO round, the whole DRC of the repaired top, and the tile's cell count, which calls for
-an RTL change in the refit. The four-state reset simulation and the project's reports pass on the top of run "top 9", and `make
-top-handoff` wrote its hand-off views; its scan shift simulation has not been run.
+Open items, with their figures, stand in `signoff/pending` and in the run records: the top's hold and slew
+misses, its ECO round, its DRC, scan shift and four-state runs, flat timing and the routed reports on run
+"top 11", and the hold buffers after the top's tree (9,126, against 314 in run "top 10"), whose cause was not
+found. CI took 70 minutes on commit `20afe98`, against an aim of 20.
 
 ## Using the repository
 
