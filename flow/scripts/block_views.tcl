@@ -5,16 +5,10 @@
 set corner $::env(VIEW_CORNER)
 set name $::env(VIEW_NAME)
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Read the kit's libraries of the corner
-foreach vt {L R SL} {
-  foreach file [list AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz \
-      OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${kit_corner}_nldm_211120.lib.gz \
-      SEQ_${vt}VT_${kit_corner}_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$file
-  }
-}
+source [file join [file dirname [info script]] corner_libs.tcl]
+read_kit_corner $kit_corner
 
 # Read the macros' libraries of the corner
 if {[info exists ::env(VIEW_MACRO_LIBS)]} {

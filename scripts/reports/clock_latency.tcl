@@ -5,14 +5,8 @@
 # The top's tile trunk (TILE_CLOCK_LATENCY_PS in flow/bc7e_top/config.mk) takes the tile's mean at SS.
 # The run fails when the SDC defines no clock or no register clock pin has an arrival.
 set corner $::env(LATENCY_CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach file [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-      OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-      SEQ_${vt}VT_${corner}_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$file
-  }
-}
+source [file join [file dirname [info script]] .. .. flow scripts corner_libs.tcl]
+read_kit_corner $corner
 read_db $::env(LATENCY_DB)
 read_sdc $::env(LATENCY_SDC)
 read_spef $::env(LATENCY_SPEF)
