@@ -66,7 +66,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # The south row east of the keep-out fixes the width, 0.65 W >= 20 + g + 3T + 2c + m, with
 # channels c = 12 um, a gap g = 6 um beside the keep-out and an edge margin m = 5 um. The height
 # is two rows and the spine, 2 (m + T) + 124 um, where the spine holds the 84 um SRAMs and a
-# 20 um routing strip along each row. T = 78 um gives 445 x 290 um. The core edges are the outer
+# 20 um routing strip along each row. T = 131.76 um gives 695 x 400 um. The core edges are the outer
 # edges of the tile rows.
 TILE_SIDE := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(TILE_VIEWS)/bc7e_tile.lef)
 DIE_WIDTH := $(shell awk 'BEGIN {print 5 * int((20 + 6 + 3 * $(TILE_SIDE) + 2 * 12 + 5) / 0.65 / 5 + 0.999)}')
