@@ -125,6 +125,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 # the setup slack on the SRAM inputs covers the 50 ps.
 
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Clock wire estimate for balancing and for the repair after the tree, per um (kohm, fF)
+# The tree is sized on the M5 estimate (pre_cts.tcl), but balancing on it left run top 11's routed tree
+# 130 ps early on the skid branch and 95 ps early on the feeder's north and south branches, whose gates sit
+# behind long wires: sign-off's extraction of the routed top gave long clock nets 0.11 fF/um where the
+# estimate gave 0.18. Fitted to sign-off's SS arrivals at the 4,107 clock pins of that database
+# (placement estimate of the same cells), 0.012 and 0.11 put the mean errors of the core_clk branches
+# within 37 ps of each other, rms 16 ps a pin after a common offset, where M5 put them 118 ps apart
+# (rms 34 ps). cfg_clk, a buffer chain and a small tree, would come out 49 ps earlier against core_clk than
+# this estimate says, so it is balanced 49 ps late on it (CFG_CLOCK_ESTIMATE_LEAD_PS).
+export CLOCK_WIRE_RES = 0.012
+export CLOCK_WIRE_CAP = 0.11
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
@@ -169,6 +181,7 @@ export CFG_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CFG_CLOCK_BALANCE_PS = 10
 export CFG_CLOCK_DELAY_LIMIT = 48
 export CFG_CLOCK_LIMIT_PS = 900
+export CFG_CLOCK_ESTIMATE_LEAD_PS = 49
 
 # Repair margins, in ps
 # Hold keeps 25 ps, because the routed top of run top 8 missed hold at FF by up to 56 ps on 991 endpoints

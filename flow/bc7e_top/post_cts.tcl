@@ -1,5 +1,10 @@
 # Top after the clock tree
 
+# Clock wires are measured from here on with the values fitted to sign-off's extraction (config.mk,
+# CLOCK_WIRE_RES and CLOCK_WIRE_CAP). The tree itself was built on the M5 estimate of pre_cts.tcl.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+estimate_parasitics -placement
+
 # Read the SDC again on the built tree
 # The port budgets count from the registers' mean clock arrival, which only exists now.
 set ::clock_tree_built 1
@@ -188,8 +193,10 @@ set cfg_net [$cfg_port getNet]
 lassign [iterm_location [lindex [$cfg_port getBPins] 0]] cfg_x cfg_y
 set delays 0
 estimate_parasitics -placement
-set gap [expr {[register_mean core_clk] - [register_mean cfg_clk]}]
-puts [format "post_cts: cfg_clk registers %.1f ps ahead of core_clk" [expr {$gap * 1e12}]]
+# The gap counts the lead that the routed cfg_clk tree shows over the estimate (config.mk)
+set cfg_lead [expr {$::env(CFG_CLOCK_ESTIMATE_LEAD_PS) * 1e-12}]
+set gap [expr {[register_mean core_clk] - [register_mean cfg_clk] + $cfg_lead}]
+puts [format "post_cts: cfg_clk registers %.1f ps ahead of core_clk, with the estimate's lead" [expr {$gap * 1e12}]]
 if { $gap > $::env(CFG_CLOCK_LIMIT_PS) * 1e-12 } {
   error "post_cts: cfg_clk gap above CFG_CLOCK_LIMIT_PS"
 }
@@ -205,7 +212,7 @@ while { $gap > $::env(CFG_CLOCK_BALANCE_PS) * 1e-12 && $delays < $::env(CFG_CLOC
   }
   estimate_parasitics -placement
   set last_gap $gap
-  set gap [expr {[register_mean core_clk] - [register_mean cfg_clk]}]
+  set gap [expr {[register_mean core_clk] - [register_mean cfg_clk] + $cfg_lead}]
   set per_buffer [expr {max(5e-12, ($last_gap - $gap) / $batch)}]
   puts [format "post_cts: %d root delay buffers, gap %.1f ps" $delays [expr {$gap * 1e12}]]
 }
