@@ -89,6 +89,9 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_EXCLUDE = *u_core_reset_sync* *u_cfg_reset_sync*
 export SCAN_CHAINS = {scan_in[8] scan_out[8] core_clk} {scan_in[9] scan_out[9] cfg_clk}
+# After the tree, each chain runs through its flops one clock leaf at a time (flow/scripts/scan_reorder.tcl),
+# the leaves in a serpentine through strips this wide
+export SCAN_REORDER_STRIP_UM = 40
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -184,10 +187,12 @@ export CFG_CLOCK_LIMIT_PS = 900
 export CFG_CLOCK_ESTIMATE_LEAD_PS = 49
 
 # Repair margins, in ps
-# Hold keeps 25 ps, because the routed top of run top 8 missed hold at FF by up to 56 ps on 991 endpoints
-# after a repair to 10 ps at global route, most of them on SRAM data inputs whose wires detailed routing
-# lengthened.
-export HOLD_SLACK_MARGIN = 25
+# Hold keeps 10 ps, and 25 ps at the SRAM inputs (flow.sdc adds 15 ps of hold uncertainty at their clock
+# pins), because the routed top of run top 8 missed hold at FF by up to 56 ps on 991 endpoints after a repair
+# to 10 ps at global route, most of them on SRAM data inputs whose wires detailed routing lengthened. A
+# margin of 25 ps everywhere put hold buffers on 3,540 scan inputs of run top 13's tree, whose links within
+# one clock leaf keep 15 to 25 ps of hold at FF unaided.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Slew is repaired to 80% of the limit and capacitance to 90%, because routed wires took 44 pins of run

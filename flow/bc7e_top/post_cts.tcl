@@ -23,6 +23,11 @@ source $::env(TOP_FLOW_DIR)/tile_clock.tcl
 build_tile_clock $::tile_clock_pins
 estimate_parasitics -placement
 
+# Run the scan chains one clock leaf at a time
+source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
+scan_reorder
+estimate_parasitics -placement
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::sram_clock_lead [expr {$::env(SRAM_CLOCK_LEAD_PS) * 1e-12}]
