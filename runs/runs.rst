@@ -283,3 +283,36 @@ that the stage was not reached.
      - no result (run stopped for lack of memory)
      - -
      - Top route, fifth; Sign-off runs
+   * - top 12
+     - top
+     - as top 11; tree balanced on the fitted clock wire estimate (commit ``04de240``)
+     - clock tree (stopped: hold repair at its buffer limit, RSZ-0060)
+     - -
+     - -
+     - 9,672 hold buffers for 5,153 endpoints after the tree, then stopped
+     - -
+     - -
+     - -
+     - Top tree, sixth
+   * - top 13
+     - top
+     - as top 12; scan chains reordered by clock leaf after the tree (commit ``8bdb438``), hold margin 25 ps
+     - global route (stopped)
+     - -
+     - -
+     - 7,844 hold buffers for 4,965 endpoints after the tree
+     - -
+     - -
+     - -
+     - Top tree, sixth
+   * - top 14
+     - top
+     - as top 13; hold margin 10 ps, 25 ps at the SRAM inputs (commit ``8bdb438``)
+     - global route (stopped: hold repair not converging)
+     - -39.9 (global route)
+     - -
+     - 3,264 hold buffers after the tree; at global route -71.1 ps after 2,037 more, total stalled at -2.77 ns
+     - 0
+     - -
+     - -
+     - Top tree, sixth
