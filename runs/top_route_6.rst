@@ -31,17 +31,19 @@ Run "top 12"
 ------------
 
 The fitted estimate alone. Hold repair after the tree stopped at its buffer limit (RSZ-0060, 9,672 buffers for
-5,153 endpoints), and the run ended there. With its hold buffers taken off (probe on the tree's database, not
-committed), 4,880 endpoints were under the 25 ps margin at FF, and 3,540 of them were scan inputs between 0 and
-25 ps: a QN to SI link keeps 15 to 25 ps of hold at FF with no skew at all, so the margin alone bought most of
-those buffers.
+5,153 endpoints), and the run ended there. Of the hold buffers that the routed top 11's tree had taken, 3,698
+drove scan inputs (probe on its ``4_cts.odb``, not committed).
 
 Run "top 13"
 ------------
 
 ``flow/scripts/scan_reorder.tcl`` (commit ``8bdb438``) runs each chain one clock leaf at a time after the tree:
 3,434 scan inputs moved, 497 leaves on the ``core_clk`` chain. Hold repair after the tree still found 4,965
-endpoints and inserted 7,844 buffers, since the margin was still 25 ps; the run was stopped in global route.
+endpoints and inserted 7,844 buffers. With those buffers taken off again (probe on the tree's database, not
+committed), 4,880 endpoints were under the 25 ps margin at FF, 3,540 of them scan inputs, nearly all between
+0 and 25 ps: a QN to SI link within one leaf keeps 15 to 25 ps of hold at FF with no skew, so the margin, not
+the order, bought most of those buffers. The commit message of ``8bdb438`` gives these figures to run "top 12";
+they are run "top 13"'s. The run was stopped in global route.
 
 Run "top 14"
 ------------
@@ -73,5 +75,8 @@ across branches of unlike make-up leaves this skew at the other; the tree steps 
 What stands
 -----------
 
-The fitted estimate, the scan reorder and the lower margin are committed, and none of them has a routed
-result. Run "top 11" with its ECO round stays the top of record.
+The fitted estimate, the scan reorder and the lower margin are committed as settings of
+``flow/bc7e_top/config.mk`` (``CLOCK_WIRE_RES`` and ``CLOCK_WIRE_CAP``, ``CFG_CLOCK_ESTIMATE_LEAD_PS``,
+``SCAN_REORDER``, ``HOLD_SLACK_MARGIN`` with ``SRAM_HOLD_EXTRA_PS``), and left at run "top 11"'s values, since
+none of them has a routed result. Run "top 11" with its ECO round stays the top of record, and the committed
+flow builds it.

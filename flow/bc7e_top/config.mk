@@ -89,8 +89,10 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_EXCLUDE = *u_core_reset_sync* *u_cfg_reset_sync*
 export SCAN_CHAINS = {scan_in[8] scan_out[8] core_clk} {scan_in[9] scan_out[9] cfg_clk}
-# After the tree, each chain runs through its flops one clock leaf at a time (flow/scripts/scan_reorder.tcl),
-# the leaves in a serpentine through strips this wide
+# With SCAN_REORDER = 1, each chain runs through its flops one clock leaf at a time after the tree
+# (flow/scripts/scan_reorder.tcl), the leaves in a serpentine through strips SCAN_REORDER_STRIP_UM wide. Runs
+# top 13 and 14 used it; it is off, as in run top 11, until a routed run has shown it.
+export SCAN_REORDER = 0
 export SCAN_REORDER_STRIP_UM = 40
 
 # Power grid
@@ -130,16 +132,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Clock wire estimate for balancing and for the repair after the tree, per um (kohm, fF)
-# The tree is sized on the M5 estimate (pre_cts.tcl), but balancing on it left run top 11's routed tree
-# 130 ps early on the skid branch and 95 ps early on the feeder's north and south branches, whose gates sit
-# behind long wires: sign-off's extraction of the routed top gave long clock nets 0.11 fF/um where the
-# estimate gave 0.18. Fitted to sign-off's SS arrivals at the 4,107 clock pins of that database
-# (placement estimate of the same cells), 0.012 and 0.11 put the mean errors of the core_clk branches
-# within 37 ps of each other, rms 16 ps a pin after a common offset, where M5 put them 118 ps apart
-# (rms 34 ps). cfg_clk, a buffer chain and a small tree, would come out 49 ps earlier against core_clk than
-# this estimate says, so it is balanced 49 ps late on it (CFG_CLOCK_ESTIMATE_LEAD_PS).
-export CLOCK_WIRE_RES = 0.012
-export CLOCK_WIRE_CAP = 0.11
+# Empty: the tree is balanced on the M5 estimate that it is built on (pre_cts.tcl), as in run top 11. That
+# left run top 11's routed tree 130 ps early on the skid branch and 95 ps early on the feeder's north and south
+# branches, whose gates sit behind long wires: sign-off's extraction of the routed top gave long clock nets
+# 0.11 fF/um where the estimate gave 0.18. Fitted to sign-off's SS arrivals at the 4,107 clock pins of that
+# database (make top-clock-fit), 0.012 and 0.11 put the mean errors of the core_clk branches within 37 ps of
+# each other, rms 16 ps a pin after a common offset, where M5 put them 118 ps apart (rms 34 ps); cfg_clk then
+# comes out 49 ps earlier against core_clk than that estimate says (CFG_CLOCK_ESTIMATE_LEAD_PS). Runs top 12
+# to 14 balanced on the fitted values, and none of them reached detailed routing (runs/top_route_6.rst):
+# balanced at SS alone, branches of buffers and branches of long wires part at FF.
+export CLOCK_WIRE_RES =
+export CLOCK_WIRE_CAP =
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
@@ -184,15 +187,18 @@ export CFG_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CFG_CLOCK_BALANCE_PS = 10
 export CFG_CLOCK_DELAY_LIMIT = 48
 export CFG_CLOCK_LIMIT_PS = 900
-export CFG_CLOCK_ESTIMATE_LEAD_PS = 49
+# cfg_clk's lead over core_clk that the routed tree shows against the estimate; 49 with the fitted clock wire
+# values above, 0 on the M5 estimate
+export CFG_CLOCK_ESTIMATE_LEAD_PS = 0
 
 # Repair margins, in ps
-# Hold keeps 10 ps, and 25 ps at the SRAM inputs (flow.sdc adds 15 ps of hold uncertainty at their clock
-# pins), because the routed top of run top 8 missed hold at FF by up to 56 ps on 991 endpoints after a repair
-# to 10 ps at global route, most of them on SRAM data inputs whose wires detailed routing lengthened. A
-# margin of 25 ps everywhere put hold buffers on 3,540 scan inputs of run top 13's tree, whose links within
-# one clock leaf keep 15 to 25 ps of hold at FF unaided.
-export HOLD_SLACK_MARGIN = 10
+# Hold keeps 25 ps, because the routed top of run top 8 missed hold at FF by up to 56 ps on 991 endpoints
+# after a repair to 10 ps at global route, most of them on SRAM data inputs whose wires detailed routing
+# lengthened. That margin put hold buffers on 3,540 scan inputs of run top 13's tree, whose links within one
+# clock leaf keep 15 to 25 ps of hold at FF unaided; run top 14 repaired to 10 ps with SRAM_HOLD_EXTRA_PS = 15
+# (flow.sdc), and is not routed.
+export HOLD_SLACK_MARGIN = 25
+export SRAM_HOLD_EXTRA_PS = 0
 export SETUP_SLACK_MARGIN = 0
 
 # Slew is repaired to 80% of the limit and capacitance to 90%, because routed wires took 44 pins of run

@@ -1,9 +1,11 @@
 # Top after the clock tree
 
-# Clock wires are measured from here on with the values fitted to sign-off's extraction (config.mk,
-# CLOCK_WIRE_RES and CLOCK_WIRE_CAP). The tree itself was built on the M5 estimate of pre_cts.tcl.
-set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
-estimate_parasitics -placement
+# Where CLOCK_WIRE_RES and CLOCK_WIRE_CAP are set (config.mk), clock wires are measured from here on with
+# those values instead of the M5 estimate that the tree was built on.
+if { [info exists ::env(CLOCK_WIRE_RES)] && $::env(CLOCK_WIRE_RES) ne "" } {
+  set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+  estimate_parasitics -placement
+}
 
 # Read the SDC again on the built tree
 # The port budgets count from the registers' mean clock arrival, which only exists now.
@@ -23,10 +25,12 @@ source $::env(TOP_FLOW_DIR)/tile_clock.tcl
 build_tile_clock $::tile_clock_pins
 estimate_parasitics -placement
 
-# Run the scan chains one clock leaf at a time
-source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
-scan_reorder
-estimate_parasitics -placement
+# Run the scan chains one clock leaf at a time, where SCAN_REORDER is 1 (config.mk)
+if { [info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) } {
+  source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
+  scan_reorder
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
