@@ -67,13 +67,13 @@ tile-reports:
 
 top-reports:
 	mkdir -p $(REPORTS)
-	REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_fanout.rpt \
+	REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_fanout.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/fanout.tcl
-	REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_routed_layout.rpt \
+	REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_routed_layout.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/routed_layout.tcl
-	set -o pipefail; SLVT_DB=$(TOP_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
+	set -o pipefail; SLVT_DB=$(TOP_FINAL_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
 	    $(REPORT_OPENROAD) -exit flow/scripts/slvt_share.tcl | tee $(REPORTS)/bc7e_top_slvt_share.rpt
-	set -o pipefail; $(REPORT_OPENROAD) -python scripts/check_floorplan_top.py $(TOP_RESULTS)/6_final.odb \
+	set -o pipefail; $(REPORT_OPENROAD) -python scripts/check_floorplan_top.py $(TOP_FINAL_RESULTS)/6_final.odb \
 	    flow/bc7e_top/config.mk | tee $(REPORTS)/bc7e_top_floorplan.rpt
 
 # Netlist simulations: scan shift through every chain, no unknown control output after reset
@@ -82,9 +82,9 @@ SIM_WORK = $(ROOT)/build/sim
 SIM_CPUS ?= 0-1
 SIM_RUN = taskset -c $(SIM_CPUS) tclsh
 TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 TILE_CHAINS = $(TILE_WORK)/reports/asap7/bc7e_tile/base/scan_chains.txt
-TOP_CHAINS = $(TOP_WORK)/reports/asap7/bc7e_top/base/scan_chains.txt
+TOP_CHAINS = $(TOP_FINAL_WORK)/reports/asap7/bc7e_top/base/scan_chains.txt
 
 scan-shift:
 	$(SIM_RUN) $(ROOT)/scripts/scan_shift/scan_shift.tcl -level bc7e_tile -netlist $(TILE_NETLIST) \
@@ -106,7 +106,7 @@ FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/bc7e_top/parasitics/CORNER.spef
 FLAT_TILE_SPEF ?= $(SIGNOFF_OUT)/bc7e_tile/parasitics/CORNER.spef
 flat-timing:
 	taskset -c $(FLAT_CPUS) tclsh scripts/flat_timing/run.tcl \
-	    -top_netlist $(TOP_RESULTS)/6_final.v -top_spef $(FLAT_TOP_SPEF) \
+	    -top_netlist $(TOP_FINAL_RESULTS)/6_final.v -top_spef $(FLAT_TOP_SPEF) \
 	    -tile_netlist $(TILE_RESULTS)/6_final.v -tile_spef $(FLAT_TILE_SPEF) \
 	    -out build/flat_timing/final $(FLAT_ARGS)
 
@@ -130,7 +130,7 @@ signoff-tile: tile-final
 	-taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/bc7e_tile.toml -j 3
 
 top-layout:
-	$(MAKE) TILE_VIEW_STAGE=final top-eco top-feed-points
+	$(MAKE) TILE_VIEW_STAGE=final top-reroute top-feed-points
 
 signoff-top: signoff-tile top-layout
 	-signoff run signoff/bc7e_top.toml
