@@ -43,7 +43,7 @@ ci-layout:
 	$(MAKE) tile-checks
 	$(MAKE) top-checks
 	signoff run signoff/bc7e_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early_tile
-	signoff run signoff/bc7e_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early_top
+	signoff run signoff/bc7e_top.toml -D results=$(TOP_RESULTS) --early $(TOP_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early_top
 
 # Project reports on the routed databases: fanout, refit stage balance, SLVT share, floorplan and wires
 # Run with make -k, so that one miss does not stop the others.

@@ -103,4 +103,28 @@ Its router stopped ten minutes in on a pin without an access point (DRT-1231,
 off every net of its cell and routes again, up to ``ECO_ROUTE_TRIES`` times. The round was then run again by
 hand with the make target's own commands on the extraction already made (the target skips a round once
 ``5_route_routed.odb`` exists). Its second try stopped on ``u_collector/write_data_q[81]/SI`` and went on to a
-third, which had not ended when this record was written; the round has no result here.
+third, which had not ended when the machine's session ended.
+
+The round was run once more, whole, in the next session (by a script outside the repository with the target's commands, on
+the same extraction), with the same repair (2,196 cells added, 4,100 nets). It stopped twice on the same two pins
+and its third try ran to the end of its 64 iterations, but stalled:
+
+.. code-block:: text
+
+   try 2   [INFO DRT-0199]   Number of violations = 8704.   (0th iteration)  ... 3367, 3262, 2949
+   try 3   [INFO DRT-0199]   Number of violations = 2928.   (4th iteration, and the same to the 64th)
+           Short 1057 on M2, 380 on M4, 164 on M3, 121 on M6; eolKeepOut 366 on M2; Metal Spacing 196 on M2
+
+``eco: written`` followed, and the finish stage and GDS ran on that database, which therefore has 2,928 routing
+violations. ``make top-eco`` now marks each finished round (``eco_N.done``) and runs a stopped round again from
+its own input.
+
+Routed again
+~~~~~~~~~~~~
+
+``flow/scripts/eco_unroute.tcl`` took the wires of all 41,213 signal nets and the fillers off that database and
+wrote it as ``4_cts.odb`` of a work folder of its own, which the flow's global route (with
+``SKIP_INCREMENTAL_REPAIR = 1``, so that nothing undoes the ECO) and detailed route then routed from the start
+(``make top-reroute``; run by hand with its commands in ``build/bc7e_top11r``, which ``build/bc7e_top_final``
+points to). Global route: overflow 0, 5.55% of the tracks, 823,468 um; the flow's estimate there read setup
+-48.05 ps on ``scan_in[7]`` into ``u_tile7`` (TNS -1.30 ns).
