@@ -130,7 +130,7 @@ signoff-tile: tile-final
 	-taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/bc7e_tile.toml -j 3
 
 top-layout:
-	$(MAKE) TILE_VIEW_STAGE=final top-reroute top-feed-points
+	$(MAKE) TILE_VIEW_STAGE=final top-final-eco top-feed-points
 
 signoff-top: signoff-tile top-layout
 	-signoff run signoff/bc7e_top.toml
