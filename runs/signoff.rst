@@ -365,3 +365,51 @@ Setup passes at every corner in both modes, and port skew passes: the row of the
 (``--only drc -j 3``) and was killed by the kernel for lack of memory beside the ECO's router and this run; it has
 no result. The scan shift simulation of the same netlist stopped in its C++ compilation for the same reason.
 Flat timing, the four-state reset simulation and the routed reports were not run on this top.
+
+Top, run "top 11" routed again after its ECO round
+--------------------------------------------------
+
+``signoff run signoff/bc7e_top.toml -j 7 --record``, the whole run in both modes, on the top routed again from
+the ECO's placement (``runs/top_route_5.rst``; commit ``9eddcd4`` for the flow, 81 minutes). Verdict
+``SIGNOFF FAIL``, 27 passed:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, placement, crossings, parasitics, bench (16 of 16), rtl, corners,
+         coverage, grid, macros, power, gatesim (24 of 24), exceptions, clocks, constrained, sdc, lvs, ir,
+         mutants (90%, 80% in control), routing, drc, levels, goals
+   FAIL  slack        pending/*: nothing fails under the pending row bc7e_top:slack: remove the row
+   OPEN  electrical   slew/func/SS: 8 pins over; worst place12285/A 0.3527 ns (at most 0.32), place12563/Y 0.3408 ns
+   N/A   frozen, antenna, rebuilt, faults, record
+
+Setup and hold pass at SS, TT and FF in both modes (setup 41.3 ps, hold 8.3 ps, from ``runs/signoff.csv``).
+``slack`` fails only on the open row of the earlier hold misses, which was removed in commit ``f5a800d`` while
+the run went on. ``drc`` passes on the 560 windows that it draws of the die's 2,800, with 178,897 markers in 17
+rules that stock blocks break too. The 8 slew misses are BUFx2 buffers from placement on long nets to the north
+tiles. On the same RTL, ``mutants`` ran on its own first (``--only mutants -j 1``, 62 minutes) with the same
+figures and the same 7 survivors.
+
+The project's own scripts on the same database: ``make top-reports`` passes (fanout 5 loads against 24, SLVT
+8.1%, 0 signal shapes below M6 over the tiles or in the keep-out, floorplan check), and ``make reset-x`` passes
+at both levels. ``make flat-timing`` fails on hold:
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS  Hold WNS  Hold failing
+   func   slow    10.3       -22.0     2
+   func   fast    234.6      -8.9      116   (s_axis_tdata into u_stream_in/in_data_q)
+   shift  slow    6202.1     -22.3     2
+   shift  fast    6436.3     -7.9      94
+
+The view-based sign-off passes all of these endpoints. The FF misses are the stream input port paths whose
+budgets refer to the mean register arrival. Why flat timing reads them up to 9 ps worse was not examined. The
+scan shift simulation of the top was not run on this database.
+
+Slew round
+~~~~~~~~~~
+
+``make top-final-eco`` repairs slew alone on sign-off's extraction of this database. Run by hand with its
+commands in a work folder of its own, it added 4 buffers and made 5 drivers stronger (8 nets routed again), and
+left setup and hold as sign-off had read them (41.3 ps and 22.1 ps at SS, 208.2 ps and 8.3 ps at FF). Its
+incremental detailed route ended its first iteration at 367 violations and its second was still running at 246
+when this record was written, so the round has no result and no sign-off here.

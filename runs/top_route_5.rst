@@ -105,9 +105,9 @@ hand with the make target's own commands on the extraction already made (the tar
 ``5_route_routed.odb`` exists). Its second try stopped on ``u_collector/write_data_q[81]/SI`` and went on to a
 third, which had not ended when the machine's session ended.
 
-The round was run once more, whole, in the next session (by a script outside the repository with the target's commands, on
-the same extraction), with the same repair (2,196 cells added, 4,100 nets). It stopped twice on the same two pins
-and its third try ran to the end of its 64 iterations, but stalled:
+The round was run once more, whole, in the next session (by a script outside the repository with the
+target's commands, on the same extraction), with the same repair (2,196 cells added, 4,100 nets). It stopped
+twice on the same two pins and its third try ran to the end of its 64 iterations, but stalled:
 
 .. code-block:: text
 
@@ -128,3 +128,8 @@ wrote it as ``4_cts.odb`` of a work folder of its own, which the flow's global r
 (``make top-reroute``; run by hand with its commands in ``build/bc7e_top11r``, which ``build/bc7e_top_final``
 points to). Global route: overflow 0, 5.55% of the tracks, 823,468 um; the flow's estimate there read setup
 -48.05 ps on ``scan_in[7]`` into ``u_tile7`` (TNS -1.30 ns).
+
+Detailed route of the whole top took 55 minutes on 8 threads beside the top's mutant run and ended at 0
+violations (11,498 after the first iteration). The flow's final report read setup +41.3 ps, 0 hold violations and
+8 max slew violations (352.7 ps on ``place12285/A``). ``runs/signoff.rst`` gives its whole sign-off run: setup,
+hold, DRC, LVS and the rest pass, and slew misses on those 8 pins.

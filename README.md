@@ -10,15 +10,13 @@ registers. `LANES` is 1, so the array encodes a block every 48 cycles.
 ![Routed tile](runs/bc7e_tile_route.png)
 
 The picture shows the routed tile of run "tile 8" in `runs/runs.rst`, with its pins on the south (spine)
-edge. `runs/bc7e_top_route.png` shows the routed top of run "top 11" before its ECO round, under its M8 and M9
+edge. `runs/bc7e_top_route.png` shows the top of run "top 11" routed again after its ECO round, under its M8 and M9
 mesh.
 
 ## Status
 
-The tile is signed off; the top is not. Both levels were rebuilt from a clean `build/` on a replacement
-machine in this session, the tile as run "tile 8" and the top as run "top 11". The figures below come from
-commit `f27a125` (flow and RTL of both runs; the RTL is that of `aba7718`) and are recorded run by run in
-`runs/`.
+The tile is signed off; the top is not yet. The figures below come from commit `f5a800d` (flow and RTL of
+both runs; the RTL is that of `aba7718`) and are recorded run by run in `runs/`.
 
 The tile (run "tile 8", synthesized without Booth recoding, 131.76 um square) is `SIGNOFF PASS`: its whole
 sign-off run, both modes, passed 26 checks (`runs/signoff.rst`). Its scan shift simulation, four-state reset
@@ -27,19 +25,18 @@ simulation and the project's reports pass on the same netlist.
 The RTL is frozen at commit `aba7718` (`runs/rtl_freeze.rst`, with the outlines of both levels as built: tile
 131.76 x 131.76 um, top 695 x 400 um).
 
-The top (run "top 11", `runs/top_route_5.rst`) is routed to GDS with 0 routing violations on the tile 8 views.
-Its clock tree now holds the last-level buffers back to the latest one instead of moving them, which ends the
-leaf groups within 10 ps of each other at SS, but hold repair after the tree added 9,126 buffers. The sign-off
-run of every check but `mutants` and `drc` on the routed top before its ECO round gave `SIGNOFF FAIL`: 23
-checks passed, among them setup at every corner, port skew (the `clocks` failure is only the command's demand
-to remove the open row, which nothing fails under any more), the bench, coverage, 24 of 24 gate-level runs,
-equivalence, LVS, the routing check, IR drop and `levels`. Hold misses by 88.2 ps at SS and 47.5 ps at FF
-(155 and 179 endpoints, scan inputs in `u_collector` first), and max slew by 32 ps on 9 pins. Its ECO round
-repairs these on sign-off's extraction (0 hold endpoints below 0 on its own estimate); its routing stopped
-twice on pins without access points, which `flow/scripts/eco.tcl` now clears and routes again, and had not
-ended when these figures were written. The top's DRC run on the same database was stopped for lack of memory
-and has no result, and its scan shift simulation stopped in compilation for the same reason; on run "top 9"
-both had passed.
+The top of record is run "top 11" (`runs/top_route_5.rst`): routed on the tile 8 views, repaired in one ECO
+round on sign-off's extraction, and routed again from the start on the ECO's placement, since the round's own
+incremental routing stalled at 2,928 violations. The routed database has 0 routing violations. Its whole
+sign-off run (`runs/signoff.rst`) passes setup and hold at SS, TT and FF in both modes, port skew, the bench,
+24 of 24 gate-level runs, mutants (90%, 80% in control), equivalence, LVS, IR drop and routing. It misses max
+slew by 32.7 ps on 8 pins (BUFx2 buffers from placement on long nets to the north tiles); the DRC result of
+that run is given in `runs/signoff.rst`. A last ECO round that repairs slew alone (`make top-final-eco`: 4
+buffers added, 5 drivers made stronger, 8 nets routed again) is described there with its state.
+
+Three runs on top 11's placement tried to cure the cause of its hold misses, a tree balanced on a clock wire
+estimate that sign-off's extraction does not bear out (`runs/top_route_6.rst`). None of them was routed, and
+their settings are committed but off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,7 +44,7 @@ both had passed.
 | Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 11 and tile 8 sign-off runs |
 | Coverage, lines and branches | at least 90% | passes at both levels | tile 8 and top 11 sign-off runs |
 | Mutants caught, tile | at least 85%, 70% in control | 86.7% (26 of 30), 80% (16 of 20) | tile 8 |
-| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 80% (16 of 20), 7 survivors listed in `runs/signoff.rst` | top 9 mutants run, same RTL |
+| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 80% (16 of 20), 7 survivors listed in `runs/signoff.rst` | top 11 whole sign-off run |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile 8 |
 | Tile setup and hold at SS, TT and FF, routed | no violation | met, 20.3 ps setup, 8.2 ps hold | tile 8 |
 | Tile cells | at most 72,000 (1.5 x 48,000) | passes (73,582 synthesized; sign-off's count is under the limit) | tile 8 |
@@ -56,21 +53,24 @@ both had passed.
 | Tile fanout, feeder bus and steering | at most 24 loads | 8 and 17 | tile 8, `scripts/reports/fanout.tcl` |
 | Refit stage balance | 55% to 95% of the period | 67.5% to 89.7% | tile 8, `scripts/reports/stage_balance.tcl` |
 | Tile SLVT share | at most 32% | 19.6% | tile 8, `flow/scripts/slvt_share.tcl` |
-| Top setup at SS, TT and FF, routed | no violation | met | top 11 before its ECO |
-| Top hold at SS, TT and FF, routed | no violation | -88.2 ps at SS, -47.5 ps at FF, open | top 11 before its ECO |
-| Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | pass | top 11 before its ECO |
-| Top max slew and capacitance at SS | 320 ps, 23.04 fF | 352 ps on 9 pins, open; capacitance passes | top 11 before its ECO |
-| Top IR drop, static | at most 2% | passes | top 11 before its ECO |
-| Top DRC | no class beyond a stock block's | no result on top 11 (run stopped for lack of memory); passed on top 9 | |
-| Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 before its ECO |
-| Control outputs after reset | never unknown | tile passes (tile 8); top passed on top 9 ECO 1, not run on top 11 | `make reset-x` |
-| Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | floorplan check passes on the placed top 11; the routed reports were not run on top 11 (top 9 ECO 1: 5, 8.0%, 0 shapes) | |
-| Sign-off at both levels | SIGNOFF PASS | tile passes; top not passed | |
+| Top setup at SS, TT and FF, routed | no violation | met | top 11 routed again after its ECO |
+| Top hold at SS, TT and FF, routed | no violation | met | top 11 routed again after its ECO |
+| Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | pass | top 11 routed again after its ECO |
+| Top max slew and capacitance at SS | 320 ps, 23.04 fF | 352.7 ps on 8 pins, open; capacitance passes | top 11 routed again after its ECO |
+| Top IR drop, static | at most 2% | passes | top 11 routed again after its ECO |
+| Top DRC | no class beyond a stock block's | passes (560 of 2,800 windows drawn) | top 11 routed again after its ECO |
+| Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 routed again after its ECO |
+| Control outputs after reset | never unknown | passes at both levels | tile 8, top 11 routed again after its ECO, `make reset-x` |
+| Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | 5 loads, 8.1%, 0 shapes, floorplan passes | top 11 routed again after its ECO, `make top-reports` |
+| Sign-off at both levels | SIGNOFF PASS | tile passes; top `SIGNOFF FAIL`, 27 passed, slew open (and a stale pending row, since removed) | tile 8, top 11 routed again after its ECO |
 
-Open items, with their figures, stand in `signoff/pending` and in the run records: the top's hold and slew
-misses, its ECO round, its DRC, scan shift and four-state runs, flat timing and the routed reports on run
-"top 11", and the hold buffers after the top's tree (9,126, against 314 in run "top 10"), whose cause was not
-found. CI took 70 minutes on commit `20afe98`, against an aim of 20.
+Open items, with their figures, stand in `signoff/pending` and in the run records. The top's slew misses
+(8 pins) are open, and the slew round that repairs them had not finished routing. Flat timing of the top
+(`make flat-timing`) fails on hold by up to 22 ps on 2 endpoints at SS and by 8.9 ps on 116 stream input
+endpoints at FF, which the view-based sign-off passes; the cause was not examined. The top's scan shift
+simulation was not run on the final database. The clock tree of the top is balanced at SS alone, which left
+the routed top 11 with up to 195 ps of skew between branches at SS and thousands of hold buffers; the attempts
+at a cure are in `runs/top_route_6.rst`. CI took 59 minutes on its last recorded run, against an aim of 20.
 
 ## Using the repository
 
@@ -84,7 +84,7 @@ The test command is
 
 which runs the model's self-test, the bench on the RTL for both levels, coverage, the mutants, the flows of
 both levels through placement with their floorplan and scan checks, and `signoff run --early` on both levels.
-The CI run of commit `20afe98`, with the mutants ahead of the layout part, passed in 70 minutes.
+The last recorded CI run, with the mutants ahead of the layout part, passed in 59 minutes.
 `.ci/run` calls it.
 
 | Target | What it does |
@@ -95,7 +95,9 @@ The CI run of commit `20afe98`, with the mutants ahead of the layout part, passe
 | `make coverage`, `make mutants` | the coverage and mutant checks on the top bench |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow stages in `build/bc7e_tile` |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages in `build/bc7e_top`; synthesis and placement take the placed tile's views, the later stages those of `TILE_VIEW_STAGE` (`final` takes the routed tile's) |
-| `make top-eco` | the routed top's ECO, two rounds (`TOP_ECO_ROUNDS`): sign-off's SS and FF extraction, clock drivers made stronger where their nets are slow, slew, setup and hold repair, routing of the changed nets, and the final stage again |
+| `make top-eco` | the routed top's ECO, one round (`TOP_ECO_ROUNDS`): sign-off's SS and FF extraction, clock drivers made stronger where their nets are slow, slew, setup and hold repair, routing of the changed nets, and the final stage again |
+| `make top-reroute`, `make top-final-eco` | the ECO's placement routed again from the start in `build/bc7e_top_final`, then a round that repairs slew alone; sign-off, the reports and the hand-off read that folder |
+| `make top-clock-fit` | clock arrivals of the routed top from sign-off's extraction against the placement estimate (`scripts/reports/clock_arrivals.tcl`, `clock_fit.py`) |
 | `make tile-checks`, `top-checks` | floorplan, scan and SLVT checks on the placed levels |
 | `make reports` | fanout, refit stage-balance, SLVT, floorplan and routed-wire reports on the routed levels |
 | `make flat-timing` | flat timing of the routed top with every tile flat, at SS and FF in both modes, on sign-off's extraction of each level |
