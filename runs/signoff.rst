@@ -409,7 +409,18 @@ Slew round
 ~~~~~~~~~~
 
 ``make top-final-eco`` repairs slew alone on sign-off's extraction of this database. Run by hand with its
-commands in a work folder of its own, it added 4 buffers and made 5 drivers stronger (8 nets routed again), and
-left setup and hold as sign-off had read them (41.3 ps and 22.1 ps at SS, 208.2 ps and 8.3 ps at FF). Its
-incremental detailed route ended its first iteration at 367 violations and its second was still running at 246
-when this record was written, so the round has no result and no sign-off here.
+commands in a work folder of its own (``build/bc7e_top11s``), it added 4 buffers and made 5 drivers stronger,
+and left setup and hold as sign-off had read them. Its incremental detailed route of the 8 changed nets ended at
+0 violations after 44 minutes (367 after the first iteration), and the flow's final report read setup +41.3 ps,
+0 hold, slew and capacitance violations. A sign-off run of ``parasitics,slack,electrical,clocks`` on it
+(``--only``, so ``SIGNOFF PARTIAL`` at best; 4 minutes):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  electrical   pending/*: nothing fails under the pending row bc7e_top:electrical: remove the row
+
+The row was removed. No whole sign-off run has been made on this database, and DRC, LVS and the rest were not
+run on it.

@@ -30,9 +30,10 @@ round on sign-off's extraction, and routed again from the start on the ECO's pla
 incremental routing stalled at 2,928 violations. The routed database has 0 routing violations. Its whole
 sign-off run (`runs/signoff.rst`) passes setup and hold at SS, TT and FF in both modes, port skew, the bench,
 24 of 24 gate-level runs, mutants (90%, 80% in control), equivalence, LVS, IR drop and routing. It misses max
-slew by 32.7 ps on 8 pins (BUFx2 buffers from placement on long nets to the north tiles); the DRC result of
-that run is given in `runs/signoff.rst`. A last ECO round that repairs slew alone (`make top-final-eco`: 4
-buffers added, 5 drivers made stronger, 8 nets routed again) is described there with its state.
+slew by 32.7 ps on 8 pins (BUFx2 buffers from placement on long nets to the north tiles). A last ECO round
+that repairs slew alone (`make top-final-eco`: 4 buffers added, 5 drivers made stronger, 8 nets routed again,
+0 routing violations) passes slack, electrical and clocks in a sign-off run of those checks alone. No whole
+sign-off run has been made on that final database yet, so the top is not signed off.
 
 Three runs on top 11's placement tried to cure the cause of its hold misses, a tree balanced on a clock wire
 estimate that sign-off's extraction does not bear out (`runs/top_route_6.rst`). None of them was routed, and
@@ -56,7 +57,7 @@ their settings are committed but off.
 | Top setup at SS, TT and FF, routed | no violation | met | top 11 routed again after its ECO |
 | Top hold at SS, TT and FF, routed | no violation | met | top 11 routed again after its ECO |
 | Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | pass | top 11 routed again after its ECO |
-| Top max slew and capacitance at SS | 320 ps, 23.04 fF | 352.7 ps on 8 pins, open; capacitance passes | top 11 routed again after its ECO |
+| Top max slew and capacitance at SS | 320 ps, 23.04 fF | 352.7 ps on 8 pins after the reroute; passes after the slew round; capacitance passes | top 11 routed again after its ECO, and its slew round |
 | Top IR drop, static | at most 2% | passes | top 11 routed again after its ECO |
 | Top DRC | no class beyond a stock block's | passes (560 of 2,800 windows drawn) | top 11 routed again after its ECO |
 | Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 routed again after its ECO |
@@ -64,8 +65,8 @@ their settings are committed but off.
 | Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | 5 loads, 8.1%, 0 shapes, floorplan passes | top 11 routed again after its ECO, `make top-reports` |
 | Sign-off at both levels | SIGNOFF PASS | tile passes; top `SIGNOFF FAIL`, 27 passed, slew open (and a stale pending row, since removed) | tile 8, top 11 routed again after its ECO |
 
-Open items, with their figures, stand in `signoff/pending` and in the run records. The top's slew misses
-(8 pins) are open, and the slew round that repairs them had not finished routing. Flat timing of the top
+Open items stand in the run records; `signoff/pending` is empty. The whole sign-off run of the top after its
+slew round has not been made. Flat timing of the top
 (`make flat-timing`) fails on hold by up to 22 ps on 2 endpoints at SS and by 8.9 ps on 116 stream input
 endpoints at FF, which the view-based sign-off passes; the cause was not examined. The top's scan shift
 simulation was not run on the final database. The clock tree of the top is balanced at SS alone, which left
