@@ -219,10 +219,78 @@ if { $without_spef } {
 }
 progress "checked annotation"
 
+# Port budgets count from the register nearest the mean clock arrival at the top's own registers
+# The SDC takes its port references from at_mean_arrival, which in the view-based top (an OpenROAD session
+# with the tiles and the SRAMs as blocks) averages over the top's own registers alone. Here every tile is
+# flat, so the same call would average over the tiles' registers too, which are many and clocked earlier
+# than the top's, and every port budget would move. flat_port_reference keeps the view-based definition:
+# the rising-edge registers of the clock outside the tiles and the SRAMs, each at the midpoint of its early
+# and late arrival, and the one nearest their mean.
+proc flat_port_reference { clock_name } {
+  foreach clock [all_clocks] {
+    if { ![get_property $clock is_propagated] } {
+      set_propagated_clock $clock
+    }
+  }
+  sta::worst_slack_cmd max
+  set all_times {}
+  set top_pins {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock_name] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set ref_name [get_property $cell ref_name]
+    if { [string match ICG* $ref_name] } {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $early] || ![string is double -strict $late] \
+        || abs($early) > 1e9 || abs($late) > 1e9 } {
+      continue
+    }
+    set time [expr { ($early + $late) / 2.0 }]
+    lappend all_times $time
+    if { [lindex [split [get_full_name $pin] /] 0] in $::tiles || $ref_name eq "fakeram_256x128" } {
+      continue
+    }
+    lappend top_pins [list $pin $time]
+  }
+  if { [llength $top_pins] == 0 } {
+    stop "no register of the top is clocked by $clock_name, so its ports have no reference"
+  }
+  set top_mean [expr { [tcl::mathop::+ {*}[lmap item $top_pins { lindex $item 1 }]] / [llength $top_pins] }]
+  set all_mean [expr { [tcl::mathop::+ {*}$all_times] / [llength $all_times] }]
+  set best ""
+  foreach item [lsort -dictionary -index 0 [lmap item $top_pins { list [get_full_name [lindex $item 0]] {*}$item }]] {
+    lassign $item name pin time
+    if { $best eq "" || abs($time - $top_mean) < $best_off } {
+      set best $pin
+      set best_off [expr { abs($time - $top_mean) }]
+    }
+  }
+  dict set ::figures port_reference_$clock_name [get_full_name $best]
+  dict set ::figures port_mean_top_$clock_name [ps $top_mean]
+  dict set ::figures port_mean_all_$clock_name [ps $all_mean]
+  puts "flat_timing: $clock_name ports count from [get_full_name $best], mean arrival [ps $top_mean] ps over\
+    [llength $top_pins] top registers ([ps $all_mean] ps over all [llength $all_times])"
+  return [list -clock $clock_name -reference_pin $best]
+}
+
 # Read the constraints with the clock tree built
 # The port budgets then count from the propagated clock arrival at the registers.
 set ::clock_tree_built 1
-set messages [capture [list read_sdc $sdc_file]]
+set source [open $sdc_file]
+set sdc_text [read $source]
+close $source
+set calls [regsub -all {\[at_mean_arrival } $sdc_text {[flat_port_reference } sdc_text]
+if { $calls == 0 } {
+  stop "$sdc_file has no at_mean_arrival, so the port references could not be set as in the view-based top"
+}
+set flat_sdc_file [file join $out_dir flat_constraints.sdc]
+set channel [open $flat_sdc_file w]
+puts -nonewline $channel $sdc_text
+close $channel
+dict set figures port_reference_calls $calls
+set messages [capture [list read_sdc $flat_sdc_file]]
 foreach clock [all_clocks] {
   if { ![get_property $clock is_propagated] } {
     set_propagated_clock $clock

@@ -139,6 +139,18 @@ foreach row [linsert $rows 1 $rule] {
 lappend lines ""
 lappend lines "In and Out: worst slack of paths into and out of the tiles. Top and Tile clock: mean late core_clk"
 lappend lines "arrival at the registers of the top and of the tiles. Unannotated: loaded drivers without parasitics."
+lappend lines ""
+lappend lines "Port budgets count from the top register nearest the mean arrival (midway between early and late) at the"
+lappend lines "top's own registers of each clock, as in the view-based top; the mean over every register is given beside it."
+foreach figures $results {
+  foreach clock {core_clk cfg_clk} {
+    if { [dict exists $figures port_reference_$clock] } {
+      lappend lines [format "%-5s %-4s %-8s %8s ps over the top's registers, %8s ps over all, reference %s" \
+        [dict get $figures mode] [dict get $figures corner] $clock [dict get $figures port_mean_top_$clock] \
+        [dict get $figures port_mean_all_$clock] [dict get $figures port_reference_$clock]]
+    }
+  }
+}
 foreach figures $results {
   if { [dict get $figures status] eq "ERROR" } {
     set reason [expr { [dict exists $figures reason] ? [dict get $figures reason] : "see the log" }]
