@@ -219,6 +219,27 @@ if { $without_spef } {
 }
 progress "checked annotation"
 
+# Clock gates in shift mode
+# scan_en holds every clock gate's SE at 1 while shifting, and OpenSTA then passes no rising edge through
+# the ICG cell, so the registers behind clock gates would go untimed in this mode. The session holds each
+# ICG's SE at 0 instead, with ENA free: the gate then passes the clock with the same CLK to GCLK delay, as
+# it does while shifting, and the scan flops' own SE stays at 1.
+proc flat_open_clock_gates { } {
+  set pins {}
+  foreach cell [get_cells -hierarchical -quiet *] {
+    if { [string match ICG* [get_property $cell ref_name]] } {
+      lappend pins [get_pins [get_full_name $cell]/SE]
+    }
+  }
+  if { [llength $pins] == 0 } {
+    stop "no ICG cell was found to open for shift mode"
+  }
+  set_case_analysis 0 $pins
+  set ::clock_gates_opened [llength $pins]
+  dict set ::figures clock_gates_opened [llength $pins]
+  puts "flat_timing: SE held at 0 on [llength $pins] clock gates, so that their registers are timed in shift mode"
+}
+
 # Port budgets count from the register nearest the mean clock arrival at the top's own registers
 # The SDC takes its port references from at_mean_arrival, which in the view-based top (an OpenROAD session
 # with the tiles and the SRAMs as blocks) averages over the top's own registers alone. Here every tile is
@@ -227,6 +248,9 @@ progress "checked annotation"
 # the rising-edge registers of the clock outside the tiles and the SRAMs, each at the midpoint of its early
 # and late arrival, and the one nearest their mean.
 proc flat_port_reference { clock_name } {
+  if { $::mode eq "shift" && ![info exists ::clock_gates_opened] } {
+    flat_open_clock_gates
+  }
   foreach clock [all_clocks] {
     if { ![get_property $clock is_propagated] } {
       set_propagated_clock $clock
