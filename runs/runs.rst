@@ -275,12 +275,12 @@ that the stage was not reached.
    * - top 11
      - top
      - as top 10; tile 8's views, 695 x 400 um die, leaves held back to the latest (commit ``f27a125``)
-     - GDS; ECO round routed again from the start
-     - +41.3 (sign-off, after the ECO)
+     - GDS; ECO round routed again from the start, then a slew round
+     - +41.3 (sign-off, after the ECO and after the slew round)
      - 0
-     - before the ECO -88.2 ps at SS (sign-off); after it met, +8.3 ps (sign-off); 9,126 hold buffers after the tree
+     - before the ECO -88.2 ps at SS (sign-off); after it met, +8.3 ps (sign-off), +7.2 ps after the slew round; 9,126 hold buffers after the tree
      - 0
-     - 0 routing violations; sign-off DRC passes after the ECO
+     - 0 routing violations; sign-off DRC passes after the ECO and after the slew round
      - -
      - Top route, fifth; Sign-off runs
    * - top 12

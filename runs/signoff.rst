@@ -424,3 +424,65 @@ and left setup and hold as sign-off had read them. Its incremental detailed rout
 
 The row was removed. No whole sign-off run has been made on this database, and DRC, LVS and the rest were not
 run on it.
+
+Top, run "top 11" after its slew round
+--------------------------------------
+
+``signoff run signoff/bc7e_top.toml -j 2 --record``, the whole run in both modes, on the database of the slew
+round (``make top-final-eco``; flow of commit ``1346032``), 253 minutes. Verdict ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, equiv, crossings, grid, parasitics, electrical, slack
+         (42 of 42), corners, lvs, clocks, constrained, exceptions, sdc, rtl, power, macros, ir, routing,
+         bench (16 of 16), coverage, gatesim (24 of 24), mutants, drc, levels, goals
+   N/A   frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bc7e_top: 29 passed
+
+Setup and hold pass at SS, TT and FF in both modes (setup +41.3 ps, hold +7.2 ps, from ``runs/signoff.csv``),
+and max slew passes. ``drc`` passes on the 560 windows that it draws of the die's 2,800 (178,902 markers in 17
+rules that stock blocks break too), and was the last check to end, 252 minutes into the run. ``mutants`` gives the figures of the run before the slew round: 90% (27 of 30, 1 more
+proved equivalent) and 80% in control (16 of 20), with the same 7 survivors. In this run the kernel stopped one
+mutant proof for lack of memory (Yosys at 20.7 GB), and the check noted that the survivors were therefore not
+tried for equivalence; they count as survivors.
+
+Two earlier starts of this run at ``-j 7`` were stopped by the kernel within four minutes, with no verdict: the
+sign-off process itself (14.5 and 15.3 GB) beside two mutant proofs (14.4 and 11.5 GB) and two grid sessions
+(4 GB each). In the first the project's four-state simulation and a flat timing session ran beside it, in the
+second the scan shift simulation's compilation. At ``-j 2``, alone but for light sessions, memory peaked at
+46.6 of 47 GB. A top run on a machine of this size needs ``-j 2`` and nothing heavy beside it.
+
+The project's own scripts on the same database:
+
+- ``make top-reports``: fanout 5 loads against 24, SLVT 8.1%, 0 signal shapes below M6 over the tiles or in the
+  keep-out, floorplan check passes.
+- ``make reset-x``: passes at both levels (0 unknown samples).
+- ``make flat-timing`` on this run's extraction and the tile 8 run's: passes in all four sessions.
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS  Hold WNS  In setup  In hold  Out setup  Out hold
+   func   slow    9.9        16.5      9.9       67.3     116.9      16.5
+   func   fast    204.5      1.9       234.4     17.1     312.9      1.9
+   shift  slow    6239.1     16.5      6239.1    67.3     6271.1     16.5
+   shift  fast    6460.9     1.9       6460.9    17.1     6467.1     1.9
+
+  Two changes to the script (commits ``c40950d`` and ``f931695``) made the flat sessions judge what the
+  view-based top judges. The port budgets count from ``at_mean_arrival``, which in the view-based top averages
+  the clock arrival over the top's own registers only, the tiles and SRAMs being blocks. Flat, it averaged over
+  the tiles' 69,334 registers too, which are clocked earlier than the top's: the mean over all registers lies
+  28.5 ps before the top's at FF (379.4 against 407.9 ps, func) and 67.2 ps before it at SS (574.1 against
+  641.3 ps), so every port budget moved early by that much. That was the whole of the hold
+  misses of the run before the slew round (-8.9 ps on the ``s_axis_tdata`` inputs at FF, -22.0 ps on ``scan_in``
+  at SS). The flat session now takes the reference from the top's registers alone. In shift mode, ``scan_en``
+  holds every clock gate's SE at 1, and OpenSTA then passes no rising edge through the ICG cell, so 15,885 of
+  73,341 registers were untimed; the session now holds SE at 0 on the 83 gates, with ENA free, so that all are
+  timed.
+- ``make scan-shift``: passes at both levels on the final netlists: the tile's 2 chains of 4,333 flops, and the top's
+  10 chains (8 of 8,666 flops through the tiles, 4,005 and 84 in the top's own logic), 11,360 shift cycles at
+  10 ns, 19 minutes of simulation.
+- Hand-off views: ``make tile-handoff``, and the commands of ``make top-handoff`` run alone, wrote GDS, LEF,
+  Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels into ``build/handoff``. ``make top-handoff`` itself
+  was not run: ORFS judges its stages by file dates, and the top's ``config.mk`` (last edited in commit
+  ``a56809d``, which set it back to run top 11's settings) is newer than run top 11's synthesis, so make would
+  have built the top again from synthesis.

@@ -10,13 +10,13 @@ registers. `LANES` is 1, so the array encodes a block every 48 cycles.
 ![Routed tile](runs/bc7e_tile_route.png)
 
 The picture shows the routed tile of run "tile 8" in `runs/runs.rst`, with its pins on the south (spine)
-edge. `runs/bc7e_top_route.png` shows the top of run "top 11" routed again after its ECO round, under its M8 and M9
+edge. `runs/bc7e_top_route.png` shows the final top (run "top 11" after its slew round), under its M8 and M9
 mesh.
 
 ## Status
 
-The tile is signed off; the top is not yet. The figures below come from commit `f5a800d` (flow and RTL of
-both runs; the RTL is that of `aba7718`) and are recorded run by run in `runs/`.
+Both levels are signed off. The figures below come from the flow of commit `1346032` (RTL of `aba7718`) and
+the project's scripts of commit `f931695`, and are recorded run by run in `runs/`.
 
 The tile (run "tile 8", synthesized without Booth recoding, 131.76 um square) is `SIGNOFF PASS`: its whole
 sign-off run, both modes, passed 26 checks (`runs/signoff.rst`). Its scan shift simulation, four-state reset
@@ -26,18 +26,15 @@ The RTL is frozen at commit `aba7718` (`runs/rtl_freeze.rst`, with the outlines 
 131.76 x 131.76 um, top 695 x 400 um).
 
 The top of record is run "top 11" (`runs/top_route_5.rst`): routed on the tile 8 views, repaired in one ECO
-round on sign-off's extraction, and routed again from the start on the ECO's placement, since the round's own
-incremental routing stalled at 2,928 violations. The routed database has 0 routing violations. Its whole
-sign-off run (`runs/signoff.rst`) passes setup and hold at SS, TT and FF in both modes, port skew, the bench,
-24 of 24 gate-level runs, mutants (90%, 80% in control), equivalence, LVS, IR drop and routing. It misses max
-slew by 32.7 ps on 8 pins (BUFx2 buffers from placement on long nets to the north tiles). A last ECO round
-that repairs slew alone (`make top-final-eco`: 4 buffers added, 5 drivers made stronger, 8 nets routed again,
-0 routing violations) passes slack, electrical and clocks in a sign-off run of those checks alone. No whole
-sign-off run has been made on that final database yet, so the top is not signed off.
+round on sign-off's extraction, routed again from the start on the ECO's placement (the round's own incremental
+routing stalled at 2,928 violations), and then repaired for slew alone in a last round (`make top-final-eco`: 4
+buffers, 5 drivers made stronger, 8 nets routed again, 0 routing violations). Its whole sign-off run, both
+modes, is `SIGNOFF PASS, 29 checks` (`runs/signoff.rst`). On the same database the project's flat timing, scan shift
+simulation, four-state reset simulation and reports pass.
 
-Three runs on top 11's placement tried to cure the cause of its hold misses, a tree balanced on a clock wire
-estimate that sign-off's extraction does not bear out (`runs/top_route_6.rst`). None of them was routed, and
-their settings are committed but off.
+Three runs on top 11's placement tried to cure the cause of its many hold buffers, a tree balanced on a clock
+wire estimate that sign-off's extraction does not bear out (`runs/top_route_6.rst`). None of them was routed,
+and their settings are committed but off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +42,7 @@ their settings are committed but off.
 | Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 11 and tile 8 sign-off runs |
 | Coverage, lines and branches | at least 90% | passes at both levels | tile 8 and top 11 sign-off runs |
 | Mutants caught, tile | at least 85%, 70% in control | 86.7% (26 of 30), 80% (16 of 20) | tile 8 |
-| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 80% (16 of 20), 7 survivors listed in `runs/signoff.rst` | top 11 whole sign-off run |
+| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 80% (16 of 20), 7 survivors listed in `runs/signoff.rst` | top 11 after its slew round |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile 8 |
 | Tile setup and hold at SS, TT and FF, routed | no violation | met, 20.3 ps setup, 8.2 ps hold | tile 8 |
 | Tile cells | at most 72,000 (1.5 x 48,000) | passes (73,582 synthesized; sign-off's count is under the limit) | tile 8 |
@@ -54,24 +51,26 @@ their settings are committed but off.
 | Tile fanout, feeder bus and steering | at most 24 loads | 8 and 17 | tile 8, `scripts/reports/fanout.tcl` |
 | Refit stage balance | 55% to 95% of the period | 67.5% to 89.7% | tile 8, `scripts/reports/stage_balance.tcl` |
 | Tile SLVT share | at most 32% | 19.6% | tile 8, `flow/scripts/slvt_share.tcl` |
-| Top setup at SS, TT and FF, routed | no violation | met | top 11 routed again after its ECO |
-| Top hold at SS, TT and FF, routed | no violation | met | top 11 routed again after its ECO |
-| Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | pass | top 11 routed again after its ECO |
-| Top max slew and capacitance at SS | 320 ps, 23.04 fF | 352.7 ps on 8 pins after the reroute; passes after the slew round; capacitance passes | top 11 routed again after its ECO, and its slew round |
-| Top IR drop, static | at most 2% | passes | top 11 routed again after its ECO |
-| Top DRC | no class beyond a stock block's | passes (560 of 2,800 windows drawn) | top 11 routed again after its ECO |
-| Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 routed again after its ECO |
-| Control outputs after reset | never unknown | passes at both levels | tile 8, top 11 routed again after its ECO, `make reset-x` |
-| Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | 5 loads, 8.1%, 0 shapes, floorplan passes | top 11 routed again after its ECO, `make top-reports` |
-| Sign-off at both levels | SIGNOFF PASS | tile passes; top `SIGNOFF FAIL`, 27 passed, slew open (and a stale pending row, since removed) | tile 8, top 11 routed again after its ECO |
+| Top setup at SS, TT and FF, routed | no violation | met, +41.3 ps | top 11 after its slew round |
+| Top hold at SS, TT and FF, routed | no violation | met, +7.2 ps | top 11 after its slew round |
+| Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | pass | top 11 after its slew round |
+| Top max slew and capacitance at SS | 320 ps, 23.04 fF | pass (352.7 ps on 8 pins before the slew round) | top 11 after its slew round |
+| Top IR drop, static | at most 2% | passes | top 11 after its slew round |
+| Top DRC | no class beyond a stock block's | passes (560 of 2,800 windows drawn) | top 11 after its slew round |
+| Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 after its slew round |
+| Control outputs after reset | never unknown | passes at both levels | tile 8, top 11 after its slew round, `make reset-x` |
+| Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | 5 loads, 8.1%, 0 shapes, floorplan passes | top 11 after its slew round, `make top-reports` |
+| Flat timing across the hierarchy, SS and FF, both modes | no violation | met: setup +9.9 ps, hold +1.9 ps | top 11 after its slew round, `make flat-timing` |
+| Scan shift through every chain, both levels | no broken chain | 2 of 2 tile chains, 10 of 10 top chains | tile 8, top 11 after its slew round, `make scan-shift` |
+| Sign-off at both levels | SIGNOFF PASS | tile `SIGNOFF PASS`; top `SIGNOFF PASS, 29 checks` | tile 8, top 11 after its slew round |
 
-Open items stand in the run records; `signoff/pending` is empty. The whole sign-off run of the top after its
-slew round has not been made. Flat timing of the top
-(`make flat-timing`) fails on hold by up to 22 ps on 2 endpoints at SS and by 8.9 ps on 116 stream input
-endpoints at FF, which the view-based sign-off passes; the cause was not examined. The top's scan shift
-simulation was not run on the final database. The clock tree of the top is balanced at SS alone, which left
-the routed top 11 with up to 195 ps of skew between branches at SS and thousands of hold buffers; the attempts
-at a cure are in `runs/top_route_6.rst`. CI took 59 minutes on its last recorded run, against an aim of 20.
+Open items stand in the run records; `signoff/pending` is empty. Still open: CI took 59 minutes on its last
+recorded run, against an aim of 20; `make signoff` has not been seen to run through from a clean checkout
+since the slew round joined it; the top's tree is balanced at SS alone and carries about 9,000 hold buffers
+(`runs/top_route_6.rst`); ORFS redoes a stage when its inputs are newer, not changed, so on a machine where
+the top's `config.mk` was edited after its run, `make top-handoff` would build the top again from synthesis.
+On a 47 GB machine a whole top sign-off run needs `-j 2` and nothing heavy beside it, and even then the kernel
+stopped one mutant proof (`runs/signoff.rst`).
 
 ## Using the repository
 
