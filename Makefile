@@ -132,8 +132,10 @@ signoff-tile: tile-final
 top-layout:
 	$(MAKE) TILE_VIEW_STAGE=final top-final-eco top-feed-points
 
+# Two jobs at most: with more, the kernel stopped the top's run for lack of memory on a 47 GB machine
+# (runs/signoff.rst, run top 11 after its slew round).
 signoff-top: signoff-tile top-layout
-	-signoff run signoff/bc7e_top.toml
+	-signoff run signoff/bc7e_top.toml -j 2
 	$(MAKE) -k reports flat-timing reset-x scan-shift FLAT_ARGS=-report_only
 
 clean:
