@@ -5,7 +5,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all model vectors bench mutants coverage ci ci-layout scan-shift reset-x reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
+.PHONY: all model vectors bench mutants coverage ci ci-function ci-layout-side ci-layout scan-shift reset-x reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
 
 all: ci
 
@@ -21,9 +21,12 @@ bench:
 	signoff run signoff/bc7e_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
 	signoff run signoff/bc7e_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
 
-# Two jobs at most: a mutant's proof on the whole top takes up to 18 GB.
+# The mutant check's two proof sessions of the whole top (Yosys on proof.json and spread.json) start at once
+# whatever -j is, and take about 20 GB each; more jobs only run the bench builds and mutant runs beside them.
+MUTANT_CPUS ?= 0-14
+MUTANT_JOBS ?= 5
 mutants:
-	signoff run signoff/bc7e_top.toml --only mutants -j 2 --out $(SIGNOFF_OUT)/mutants_top
+	taskset -c $(MUTANT_CPUS) signoff run signoff/bc7e_top.toml --only mutants -j $(MUTANT_JOBS) --out $(SIGNOFF_OUT)/mutants_top
 
 coverage:
 	signoff run signoff/bc7e_top.toml --only coverage --out $(SIGNOFF_OUT)/coverage_top
@@ -32,18 +35,29 @@ include flow/bc7e_tile/Makefile.inc
 include flow/bc7e_top/Makefile.inc
 
 # Continuous integration
-# The mutants and the flows of both levels through placement run one after the other: two mutant proofs of
-# the whole top take up to 36 GB, which leaves too little of a 48 GB machine for the flows beside them.
-ci: model bench coverage
-	$(MAKE) mutants
-	$(MAKE) ci-layout
+# Three streams run side by side, each on its own cores: the model, the benches and coverage, then the
+# mutants (cores 0 to 6); and the flows of both levels through placement with their checks and early sign-off
+# (cores 7 to 14). The mutants' two proof sessions take about 40 GB together in their first quarter hour, and
+# the flows up to 2 GB beside them. Each stream's output is printed whole when it ends (--output-sync).
+CI_FUNCTION_CPUS = 0-6
+CI_LAYOUT_CPUS = 7-14
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout-side
+
+ci-function: model bench coverage
+	$(MAKE) mutants MUTANT_CPUS=$(CI_FUNCTION_CPUS)
+
+ci-layout-side:
+	$(MAKE) ci-layout TILE_CPUS=$(CI_LAYOUT_CPUS) TOP_EARLY_CPUS=$(CI_LAYOUT_CPUS) TOP_CPUS=$(CI_LAYOUT_CPUS) \
+	    EARLY_CPUS=$(CI_LAYOUT_CPUS)
 
 # The levels run one after the other, because the top's tile views come from the tile's work folder.
+EARLY_CPUS ?= 0-14
 ci-layout:
 	$(MAKE) tile-checks
 	$(MAKE) top-checks
-	signoff run signoff/bc7e_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early_tile
-	signoff run signoff/bc7e_top.toml -D results=$(TOP_RESULTS) --early $(TOP_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early_top
+	taskset -c $(EARLY_CPUS) signoff run signoff/bc7e_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early_tile
+	taskset -c $(EARLY_CPUS) signoff run signoff/bc7e_top.toml -D results=$(TOP_RESULTS) --early $(TOP_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early_top
 
 # Project reports on the routed databases: fanout, refit stage balance, SLVT share, floorplan and wires
 # Run with make -k, so that one miss does not stop the others.
