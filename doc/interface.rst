@@ -290,6 +290,8 @@ Requests that meet
      - The blocks are encoded as with both enables set.
    * - Results of several tiles ready at once
      - They are taken one a cycle, lowest tile number first. The output order is still the input order.
+   * - Results of two consecutive blocks ready at once in two tiles, with no other block in flight
+     - The two blocks are transferred on ``m_axis`` in consecutive cycles while ``m_axis_tready`` is high.
    * - Collector write and drain read on one result SRAM in one cycle
      - The write wins and the drain retries in the next cycle. Order and data at ``m_axis`` are unchanged.
    * - Stream write and feeder read of the input buffer

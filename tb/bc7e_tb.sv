@@ -2339,6 +2339,68 @@ module bc7e_tb;
       set_stalls(0, 0, READY_RUNS, parity ? 2 : 5);
       wait_drained(40000);
     end
+
+    // Two tiles finishing together
+    finish_together();
+  endtask
+
+  // Pairs of consecutive blocks whose tiles finish in the same cycle. Two blocks fill tile 0, so its second
+  // block starts one block time after the first, and the next block goes to tile 1. That block is sent half
+  // a window later in each trial, so that one trial starts it together with tile 0's second block.
+  task automatic finish_together();
+    int window;
+    int block_cycles;
+    int together;
+    int apart;
+    int trial;
+    window = 16 / LANES;
+    block_cycles = 24 * window;
+    together = 0;
+    apart = 0;
+    trial = 0;
+    note("backpressure: output ready, pairs of blocks from two tiles that finish in the same cycle");
+    set_stalls(0, 0, READY_HIGH, 100);
+    for (int offset = block_cycles - 4 * window; offset <= block_cycles + 3 * window; offset += window / 2) begin
+      int vector;
+      int sent;
+      int gap;
+      vector = RANDOM_BASE + 3 * trial;
+      trial++;
+
+      // Fill tile 0 from an idle array
+      wait_drained(4000);
+      push_block(vector, 1'b0);
+      push_block(vector + 1, 1'b1);
+      wait_sent();
+      sent = last_transfer_edge;
+
+      // Send the next block to tile 1 after the offset
+      in_not_before = sent + offset;
+      push_block(vector + 2, 1'b1);
+      wait_drained(4000);
+      in_not_before = 0;
+
+      // Judge the gap between tile 0's second block and tile 1's block
+      // A later start in tile 1 leaves a window or more behind, so a shorter gap means that both finished together.
+      gap = out_edges[out_edges.size() - 1] - out_edges[out_edges.size() - 2];
+      note($sformatf("backpressure: third block sent %0d cycles after the pair, out %0d cycles after the pair's second",
+                     offset, gap));
+      if (gap == 1) begin
+        together++;
+      end else begin
+        apart++;
+      end
+      if (gap > 1 && gap < window) begin
+        fail($sformatf("blocks %0d and %0d finished together and left %0d cycles apart, expected back to back",
+                       out_last_number - 1, out_last_number, gap));
+      end
+    end
+
+    // Check that the sweep crossed the start of tile 0's second block
+    if (together == 0 || apart == 0) begin
+      fail($sformatf("bench: the sweep left %0d pairs back to back and %0d apart, expected both kinds", together, apart));
+    end
+    note($sformatf("backpressure: %0d pairs back to back, %0d apart", together, apart));
   endtask
 
   // Wait for a long stall at the input, then read the counters and STATUS
