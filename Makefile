@@ -5,6 +5,12 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff
 
+# Sources whose content is unchanged get back their last date, so that a checkout redoes no stage
+# (scripts/keep_dates.py). To redo a stage, delete its result.
+ifeq ($(MAKELEVEL),0)
+$(info $(shell $(PYTHON) $(ROOT)/scripts/keep_dates.py $(ROOT)))
+endif
+
 .PHONY: all model vectors bench mutants coverage ci ci-function ci-layout-side ci-layout scan-shift reset-x reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
 
 all: ci
@@ -44,7 +50,8 @@ CI_LAYOUT_CPUS = 7-14
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-layout-side
 
-ci-function: model bench coverage
+ci-function:
+	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) model bench coverage
 	$(MAKE) mutants MUTANT_CPUS=$(CI_FUNCTION_CPUS)
 
 ci-layout-side:

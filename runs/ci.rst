@@ -1,0 +1,52 @@
+==========
+CI runtime
+==========
+
+``make ci`` ran its parts one after the other until commit ``c477077``: the model, the benches and coverage,
+then the mutants at ``-j 2``, then the flows of both levels through placement with their checks and early
+sign-off. The last landing's CI run passed in 4,380 s (73 minutes) against an aim of 20 minutes.
+
+Where the time went
+-------------------
+
+The parts were timed alone in clean clones of commit ``c477077`` on this machine, while ``make signoff`` ran
+beside them on other cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cores
+     - Time
+   * - ``make model``, ``make bench`` (both levels), ``make coverage``
+     - 0 to 6
+     - 6 s, 99 s, 49 s
+   * - ``signoff run signoff/bc7e_top.toml --only mutants -j 5``
+     - 0 to 6
+     - 1,448 s
+   * - ``make ci-layout-side`` (tile and top through placement, checks, early sign-off)
+     - 0 to 6
+     - 1,704 s
+
+The mutant check opens two Yosys sessions of the whole top (``proof.json`` and ``spread.json``) at its start,
+whatever ``-j`` is. They held 19 to 20 GB for 15 minutes and 17 to 18 GB for 10. At ``-j 2`` they took both
+job slots, so the bench build and every mutant run waited behind them. At ``-j 5`` the bench build (28 s of
+Verilator, 30 s of compilation) and the baseline runs finished within two minutes, the 51 mutant runs took five
+minutes once the longer session had ended, and the survivors' proofs three more. The machine's memory in use
+peaked at 40.7 GB, with the tile flow of ``make signoff`` beside the check.
+
+Change
+------
+
+``make ci`` now runs two streams side by side. Cores 0 to 6 take the model, the benches, coverage and then
+the mutants at ``-j 5``, and cores 7 to 14 take the flows and the early sign-off runs. The flow keeps its thread
+count (``NUM_CORES`` 8 for the tile, 7 for the top), so its results do not change with the cores it is pinned
+to. The estimate from the parts above is 29 minutes, set by the layout stream. The CI of the next landing gives
+the first figure for the whole command.
+
+What was not done
+-----------------
+
+The whole two-stream ``make ci`` was not run here before landing, because ``make signoff`` held 22 to 25 GB
+in detailed routing at the same time and the mutants' first quarter hour needs about 40 GB. Its streams were
+each run alone (above).

@@ -84,8 +84,9 @@ The test command is
 
 which runs the model's self-test, the bench on the RTL for both levels, coverage, the mutants, the flows of
 both levels through placement with their floorplan and scan checks, and `signoff run --early` on both levels.
-The last recorded CI run, with the mutants ahead of the layout part, passed in 59 minutes.
-`.ci/run` calls it.
+It runs two streams side by side, each on its own cores: the function checks and then the mutants, and the
+layout part. Run one after the other, the same work took 73 minutes in the last recorded CI run; the streams
+timed alone here took about 27 and 28 minutes (`runs/ci.rst`). `.ci/run` calls it.
 
 | Target | What it does |
 |---|---|
