@@ -486,3 +486,32 @@ The project's own scripts on the same database:
   was not run: ORFS judges its stages by file dates, and the top's ``config.mk`` (last edited in commit
   ``a56809d``, which set it back to run top 11's settings) is newer than run top 11's synthesis, so make would
   have built the top again from synthesis.
+
+Function checks after the bench gained a check (commit ``a6151e5``)
+---------------------------------------------------------------------
+
+Survivor 98 of the top's mutant check delays the second of two blocks by one cycle when their results are
+ready in the same cycle in two tiles. The interface guide now states that such blocks leave in consecutive
+cycles (section "Requests that meet"), and ``test=backpressure`` ends with a sweep of 15 trials that sends the
+third block to tile 1 half a window later each time, so that some trials finish it together with tile 0's
+second block. The run fails when such a pair leaves more than one cycle apart. Replayed on the mutant model,
+survivor 98 fails 7 of the 15 trials, and the RTL passes them (13 pairs back to back, 2 apart). The other six
+survivors change no port in any cycle of the 12 runs (traced again on the new bench), for the reasons given
+above, and have no test.
+
+The checks that read the bench were run again on the same databases as the whole runs of record (top 11 after
+its slew round, tile 8), each with ``--only``, so their verdicts are ``SIGNOFF PARTIAL``:
+
+.. code-block:: text
+
+   bc7e_top  --only lock,design,bench,coverage,mutants -j 5   PASS lock, design, bench (16 of 16), coverage, mutants
+             mutants: 90% of all (27 of 30, 1 proved equivalent), 85% of control (17 of 20), 6 survivors
+   bc7e_top  --only gatesim -j 2                              PASS gatesim (24 of 24), 273 s
+
+In the mutant run the kernel stopped one proof session for lack of memory (Yosys at 17.8 GB, beside the
+detailed routing of ``make signoff``), so, as before, the survivors were not tried for equivalence and count
+as survivors. The run took 1,349 s.
+
+On the tile (``--only lock,design,bench,coverage,gatesim,mutants -j 2``, 2,479 s beside ``make signoff``): lock,
+design, bench (15 of 15), coverage, gatesim (24 of 24) and mutants pass, the mutants with the figures of run
+tile 8 (86.7% of all, 26 of 30; 80% of control, 16 of 20) and the same eight survivors.
