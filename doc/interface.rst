@@ -112,7 +112,9 @@ The stream stalls (``s_axis_tready`` low) while both sides are held by the feede
 fill the input stage.
 
 In steady state, with beats offered faster than they can be encoded and ``m_axis_tready`` high, the block
-encodes one block every ``48 / LANES`` ``core_clk`` cycles, 24 cycles at the planned ``LANES = 2``.
+encodes one block every ``48 / LANES`` ``core_clk`` cycles, 24 cycles at the planned ``LANES = 2``. Every tile
+then runs a fixed schedule, and each block leaves ``m_axis`` ``8 * 48 / LANES`` cycles after the block eight
+places before it.
 
 The collector holds up to 512 results. When ``m_axis_tready`` stays low, the results, the tiles and then the
 input buffer fill up, and ``s_axis_tready`` falls. No block is ever dropped or reordered because of

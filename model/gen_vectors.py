@@ -189,6 +189,31 @@ def order_sensitive(block, trace, plane):
     return trace[plane]["singular"] and swapped_pack(block, trace, (plane,)) != model.pack(trace)
 
 
+def entry_bit1_code(trace, plane, channel, endpoint):
+    """Return the code of one refit endpoint divided with bit 1 of its reciprocal entry set, or None where the
+    plane is singular or the bit is already set."""
+    refit = trace[plane]
+    entry = refit["entry"]
+    if refit["singular"] or entry & 2:
+        return None
+    numerator = refit["n1" if endpoint else "n0"][channel]
+    value = ((numerator >> (refit["k"] - 10)) * (entry | 2) + (1 << 25)) >> 26
+    bits = model.CONFIGS[trace["candidate"]].channel_bits(PLANE_CHANNELS[plane][channel])
+    return model.quantize(clamp(value), bits)
+
+
+def below_rounding_step(trace, plane, channel, endpoint):
+    """True when setting bit 1 of the reciprocal entry changes the code of the refit endpoint."""
+    code = entry_bit1_code(trace, plane, channel, endpoint)
+    kept = trace["refit_q1" if endpoint else "refit_q0"][PLANE_CHANNELS[plane][channel]]
+    return code is not None and code != kept
+
+
+def refit_endpoints():
+    return [(plane, channel, endpoint) for plane, channels in PLANE_CHANNELS.items()
+            for channel in range(len(channels)) for endpoint in (0, 1)]
+
+
 def tie_block(rng):
     """Place most texels at the middle of a small color box and a few on balanced corners, alpha 0 or 255.
 
@@ -332,6 +357,20 @@ def edge_set():
                                        lambda b, tr: order_sensitive(b, model.best_candidate(tr, mode4, mode5), plane),
                                        "endpoint order")
                 vector_set.add(block, "order %s %s" % (PLANE_NAMES[plane], enable_name), traces)
+
+    # Find winners whose refit endpoint lies just below a rounding step
+    # Bit 1 of a reciprocal entry moves a quotient by at most 1/64 of an endpoint level, so the blocks above
+    # almost never show an error in the low bits of the refit multiplies. Each of the eight refit endpoints
+    # gets a winner whose code that bit changes. Mode 5 blocks find them fastest, because their 7-bit and
+    # 8-bit codes change with nearly every endpoint level.
+    step_rng = random.Random(0xBC7E0006)
+    missing = refit_endpoints()
+    while missing:
+        block, traces = search(step_rng, lambda r: representable_block(r, 8 + r.getrandbits(2), r.randint(0, 6)),
+                               lambda b, tr: any(below_rounding_step(winner(tr), *place) for place in missing),
+                               "rounding step")
+        missing = [place for place in missing if not below_rounding_step(winner(traces), *place)]
+        vector_set.add(block, "rounding step", traces)
 
     # Fill with near-representable blocks of any candidate
     while len(vector_set.blocks) < EDGE_SIZE:

@@ -115,6 +115,10 @@ def check_coverage(vector_set, results):
         results.check(any(gen_vectors.singular_pattern(block, trace, color, alpha)
                           for block, trace in zip(vector_set.blocks, winners)),
                       "edge: no varying block with singular color %s alpha %s" % (color, alpha))
+    for plane, channel, endpoint in gen_vectors.refit_endpoints():
+        results.check(any(gen_vectors.below_rounding_step(trace, plane, channel, endpoint) for trace in winners),
+                      "edge: no winner whose %s channel %d endpoint %d lies below a rounding step"
+                      % (gen_vectors.PLANE_NAMES[plane], channel, endpoint))
     for (mode4, mode5), name in zip(gen_vectors.ENABLES, gen_vectors.ENABLE_NAMES):
         for plane in ("color_refit", "alpha_refit") if mode4 else ("color_refit",):
             results.check(any(gen_vectors.order_sensitive(block, model.best_candidate(traces, mode4, mode5), plane)

@@ -216,6 +216,74 @@ reset simulation (``scripts/reset_x/reset_x.tcl``) pass on the same netlist. The
 tile's registers is 228.5 ps at SS (207.8 to 252.6 ps) and 135.5 ps at FF on the flow's extraction
 (``scripts/reports/clock_latency.tcl``).
 
+Survivors of the mutant run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check of run "tile 8" left eight survivors:
+
+.. code-block:: text
+
+   survivor 0 (all): rtl/bc7e_refit.sv:250: bit 1 of a constant inverted in 'lead[p] = 5'(b);'
+   survivor 16 (all): rtl/bc7e_clock_gate.sv:9: clk inverted at pin CLK of u_tile_in.gen_buffer[0].u_gate_low.u_cell
+   survivor 18 (all): rtl/bc7e_refit.sv:334: stage4_recip_full[69] stuck at 1 in 'stage4_scaled[j] * stage4_recip_full[j][5:0]'
+   survivor 23 (all): rtl/bc7e_refit.sv:346: bit 0 of a constant inverted in '32'(stage5_part0[j]) + (32'(stage5_part1[j]) << 6)'
+   survivor 94 (control): rtl/bc7e_refit.sv:142: u_refit.stage6_valid stuck at 1
+   survivor 97 (control): rtl/bc7e_best.sv:72: u_best.refit_valid stuck at 1 as the condition of 'if (refit_valid) begin'
+   survivor 102 (control): rtl/bc7e_best.sv:140: the value after 'in_flight <= 1'b0;' inverted in 'in_flight <= 1'b1;'
+   survivor 105 (control): rtl/bc7e_refit.sv:142: u_refit.stage5_valid stuck at 1
+
+Each survivor was replayed by hand on the check's own mutated model, in which all eight tiles carry the mutant,
+in a Verilator build of the top bench. Every output of the top and of each tile was hashed at both edges of
+``core_clk`` in every cycle of the 12 runs and compared with the run without a mutant. Two survivors change the
+ports, and each now fails a run:
+
+- 18: bit 1 of the reciprocal operand of channel 2, endpoint 0, held at one adds twice the scaled numerator to
+  the product. That is at most 1/64 of an endpoint level, and no winner of the old vectors lay that close below
+  a rounding step. The edge set now holds eight winners, one for each refit endpoint, whose code changes when
+  bit 1 of the reciprocal entry is set (``model/gen_vectors.py``, checked by ``make model``). They take the
+  place of the last eight fill blocks, so the set keeps 128 blocks. The mutant fails the edge and backpressure
+  runs on vector 725.
+- 102: the mutant inverts the value that ``in_flight`` keeps when no packing starts, so it toggles in every
+  cycle and rises after each ``pack_done``. A finished block can then wait one cycle for packing, and every
+  other result of a tile leaves a cycle late. Data and order are unchanged, and the mean rate reads 48.01
+  cycles a block, inside the margin of the workload run. That run now also checks that every block in steady
+  state leaves 384 cycles after the block eight places before it, as the interface guide states. The RTL meets
+  this for all 193 blocks, and the mutant misses it for all 193.
+
+The other six change no port in any run, and the RTL gives a reason for each:
+
+- 0: the changed constant is reached only when bits 18 to 2 of ``stage2_det`` are zero. The determinant
+  ``16 * Sww - Sw * Sw`` is the sum of the squared weight differences over all pairs of texels, and the weights
+  differ by 9 or more, so it is either 0 or at least 15 * 81 = 1215. At 0, ``lead`` becomes 2 instead of 0,
+  which changes only ``stage3_scale`` (line 271). The table address is 0 either way, and a singular plane takes
+  its first-pass codes (lines 417 and 418).
+- 16: with its clock pin inverted, the gate's latch is open while ``core_clk`` is high, and ``low_texels`` of
+  buffer 0 loads the same ``beat_data`` at the falling edge inside the write cycle instead of at its end
+  (``bc7e_tile_in.sv`` lines 299 to 326). Its only reader, the lane fetch, masks every texel word with its
+  select bits (``bc7e_lane.sv`` lines 163 to 169). A beat never reaches a buffer that is loaded or active (the
+  feeder's credits, checked by the assertion at ``bc7e_tile_in.sv`` line 358), and the sequencer selects only
+  texels of started blocks (``bc7e_sequencer.sv`` line 223), so no register samples the half cycle in which
+  the two differ.
+- 23: the constant adds 1 to the product of channel 2, endpoint 1. With the rounding of lines 359 to 391, an
+  endpoint changes only when the product modulo 2^26 is 2^25 - 1. Enumerating all 256 table entries against
+  every 19-bit ``stage4_scaled`` finds no such pair, and a larger scaled numerator clamps to 255 through
+  ``stage4_large``.
+- 94, 105 and 97: all three let ``bc7e_best.sv`` lines 72 to 75 store the refit output into ``candidate_q0``
+  and ``candidate_q1`` at ``refit_ctx.cand[0]`` in every cycle. The refit loads every stage in every cycle from
+  the sums that ``bc7e_lsq_acc`` holds (lines 137 to 149) and from the kept first-pass endpoints
+  (``bc7e_sequencer.sv`` lines 160 to 168). From a candidate's valid cycle until the next candidate's, its
+  output therefore repeats that candidate's values, and any other value reaches a place only ahead of the
+  place's next valid write. A place is read only at its candidate's compare (``bc7e_best.sv`` lines 107 to
+  110), about 20 cycles after the valid write, while the refit output still holds that candidate or the next
+  one, which has the other parity. No other logic of the tile reads ``refit_out_valid``.
+
+These six rest on the reasoning and the traces, not on a proof. The 42 mutants that the run caught still fail
+their recorded runs with the new bench, and so do the 43 caught by the last mutant run of the top. With the new
+bench and vectors, ``design``, ``bench`` and ``coverage`` pass at both levels (the 12 runs take 10.6 s and
+14.5 s on the RTL), and the workload and edge runs pass on tile 8's synthesized and routed netlists from the
+starts that ``gatesim`` uses. The mutant check, the whole ``gatesim`` check and the top's netlists were not
+run again.
+
 Top, run "top 9" after one ECO round
 ------------------------------------
 

@@ -1575,6 +1575,9 @@ module bc7e_tb;
     int first;
     int last;
     real per_block;
+    int round_cycles;
+    int off_round;
+    int first_off;
     note("workload: 256 blocks in frames of 64 at full input rate, output always ready");
     set_stalls(0, 0, READY_HIGH, 100);
     for (int frame = 0; frame < 4; frame++) begin
@@ -1602,6 +1605,28 @@ module bc7e_tb;
       $display("FIGURE lanes %0d", LANES);
       if (per_block > 48.0 / real'(LANES) + 0.25) begin
         fail($sformatf("steady state %0.2f cycles a block, the specification gives %0.2f", per_block, 48.0 / real'(LANES)));
+      end
+
+      // Check the rate block by block, one round of the tiles apart
+      // Every tile runs a fixed schedule in steady state, so a block that leaves a cycle late or early shows
+      // here even when the average above stays at the rate.
+      round_cycles = NUM_TILES * 48 / LANES;
+      off_round = 0;
+      first_off = -1;
+      for (int n = first; n + NUM_TILES <= last; n++) begin
+        if (out_edges[n + NUM_TILES] - out_edges[n] != round_cycles) begin
+          off_round++;
+          if (first_off < 0) begin
+            first_off = n;
+          end
+        end
+      end
+      note($sformatf("workload: %0d of %0d blocks left %0d cycles after the block %0d places earlier",
+                     last - first - NUM_TILES + 1 - off_round, last - first - NUM_TILES + 1, round_cycles, NUM_TILES));
+      if (off_round > 0) begin
+        fail($sformatf("%0d blocks in steady state off the round of %0d cycles, first block %0d at %0d cycles after block %0d",
+                       off_round, round_cycles, first_off + NUM_TILES,
+                       out_edges[first_off + NUM_TILES] - out_edges[first_off], first_off));
       end
     end else begin
       fail("too few blocks out to measure the steady state");
