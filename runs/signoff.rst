@@ -555,8 +555,8 @@ The project's own scripts on the same database:
   ``a56809d``, which set it back to run top 11's settings) is newer than run top 11's synthesis, so make would
   have built the top again from synthesis.
 
-Function checks after the bench gained a check (commit ``a6151e5``)
----------------------------------------------------------------------
+Function checks after the bench gained checks (commits ``a6151e5`` and ``042417f``)
+------------------------------------------------------------------------------------
 
 Survivor 98 of the top's mutant check delays the second of two blocks by one cycle when their results are
 ready in the same cycle in two tiles. The interface guide now states that such blocks leave in consecutive
@@ -564,22 +564,26 @@ cycles (section "Requests that meet"), and ``test=backpressure`` ends with a swe
 third block to tile 1 half a window later each time, so that some trials finish it together with tile 0's
 second block. The run fails when such a pair leaves more than one cycle apart. Replayed on the mutant model,
 survivor 98 fails 7 of the 15 trials, and the RTL passes them (13 pairs back to back, 2 apart). The other six
-survivors change no port in any cycle of the 12 runs (traced again on the new bench), for the reasons given
-above, and have no test.
+survivors of the top change no port in any cycle of the 12 runs (traced again on the new bench), for the
+reasons given above, and have no test. Commit ``042417f`` then answered two of the tile's survivors (section
+"Survivors of the mutant run" under run tile 8).
 
 The checks that read the bench were run again on the same databases as the whole runs of record (top 11 after
-its slew round, tile 8), each with ``--only``, so their verdicts are ``SIGNOFF PARTIAL``:
+its slew round, tile 8), each with ``--only``, so their verdicts are ``SIGNOFF PARTIAL``. Both sets ran beside
+``make signoff`` on cores 0 to 6.
 
 .. code-block:: text
 
-   bc7e_top  --only lock,design,bench,coverage,mutants -j 5   PASS lock, design, bench (16 of 16), coverage, mutants
-             mutants: 90% of all (27 of 30, 1 proved equivalent), 85% of control (17 of 20), 6 survivors
-   bc7e_top  --only gatesim -j 2                              PASS gatesim (24 of 24), 273 s
+   Commit   Level     --only lock,design,bench,coverage,...   Result
+   a6151e5  bc7e_top  mutants -j 5; gatesim -j 2               all pass; gatesim 24 of 24; mutants 90% (27 of 30),
+                                                               85% of control (17 of 20), 6 survivors
+   a6151e5  bc7e_tile gatesim,mutants -j 2                     all pass; gatesim 24 of 24; mutants 86.7% (26 of 30),
+                                                               80% (16 of 20), 8 survivors
+   042417f  bc7e_top  gatesim,mutants -j 4                     all pass; gatesim 24 of 24; mutants 90% (27 of 30),
+                                                               85% (17 of 20), 6 survivors
+   042417f  bc7e_tile gatesim,mutants -j 3                     all pass; gatesim 24 of 24; mutants 90% (27 of 30),
+                                                               85% (17 of 20), 6 survivors (0, 16, 23, 94, 97, 105)
 
-In the mutant run the kernel stopped one proof session for lack of memory (Yosys at 17.8 GB, beside the
-detailed routing of ``make signoff``), so, as before, the survivors were not tried for equivalence and count
-as survivors. The run took 1,349 s.
-
-On the tile (``--only lock,design,bench,coverage,gatesim,mutants -j 2``, 2,479 s beside ``make signoff``): lock,
-design, bench (15 of 15), coverage, gatesim (24 of 24) and mutants pass, the mutants with the figures of run
-tile 8 (86.7% of all, 26 of 30; 80% of control, 16 of 20) and the same eight survivors.
+In each top mutant run the kernel stopped one proof session for lack of memory (Yosys at 17 to 18 GB, beside
+the detailed routing of ``make signoff``), so the survivors were not tried for equivalence and count as
+survivors. The top runs took 1,349 s and 1,221 s, the tile runs 2,479 s and 1,252 s.

@@ -16,7 +16,12 @@ mesh.
 ## Status
 
 Both levels are signed off. The figures below come from the flow of commit `1346032` (RTL of `aba7718`) and
-the project's scripts of commit `f931695`, and are recorded run by run in `runs/`.
+the project's scripts of commit `f931695`, and are recorded run by run in `runs/`. The bench gained checks in
+commits `a6151e5` and `042417f`, after the whole runs of record, to catch three surviving mutants (blocks of two
+tiles that finish together leave back to back, each block leaves one round of the tiles after the block eight
+places earlier, and refit endpoints just below a rounding step). The checks that read the bench (bench,
+coverage, gate-level bench and mutants) passed again on the same databases of both levels (`runs/signoff.rst`,
+last section).
 
 The tile (run "tile 8", synthesized without Booth recoding, 131.76 um square) is `SIGNOFF PASS`: its whole
 sign-off run, both modes, passed 26 checks (`runs/signoff.rst`). Its scan shift simulation, four-state reset
@@ -39,14 +44,14 @@ and their settings are committed but off.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, `cycles_per_block * LANES` | at most 48 | 48 (48 cycles per block, `LANES` 1) | bench `test=workload` |
-| Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 11 and tile 8 sign-off runs |
+| Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 11 and tile 8, function checks of `042417f` |
 | Coverage, lines and branches | at least 90% | passes at both levels | tile 8 and top 11 sign-off runs |
-| Mutants caught, tile | at least 85%, 70% in control | 86.7% (26 of 30), 80% (16 of 20) | tile 8 |
-| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 80% (16 of 20), 7 survivors listed in `runs/signoff.rst` | top 11 after its slew round |
+| Mutants caught, tile | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst` | tile 8, function checks of `042417f` |
+| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst` | top 11, function checks of `042417f` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile 8 |
 | Tile setup and hold at SS, TT and FF, routed | no violation | met, 20.3 ps setup, 8.2 ps hold | tile 8 |
 | Tile cells | at most 72,000 (1.5 x 48,000) | passes (73,582 synthesized; sign-off's count is under the limit) | tile 8 |
-| Tile IR drop, DRC, LVS, gate-level bench | at most 1%, clean, clean, every run | pass, 24 of 24 | tile 8 |
+| Tile IR drop, DRC, LVS, gate-level bench | at most 1%, clean, clean, every run | pass, 24 of 24 | tile 8 (gate-level bench again at `042417f`) |
 | Refit latency | at most 16 cycles | 16 (tile assertion in every bench run) | bench |
 | Tile fanout, feeder bus and steering | at most 24 loads | 8 and 17 | tile 8, `scripts/reports/fanout.tcl` |
 | Refit stage balance | 55% to 95% of the period | 67.5% to 89.7% | tile 8, `scripts/reports/stage_balance.tcl` |
@@ -57,7 +62,7 @@ and their settings are committed but off.
 | Top max slew and capacitance at SS | 320 ps, 23.04 fF | pass (352.7 ps on 8 pins before the slew round) | top 11 after its slew round |
 | Top IR drop, static | at most 2% | passes | top 11 after its slew round |
 | Top DRC | no class beyond a stock block's | passes (560 of 2,800 windows drawn) | top 11 after its slew round |
-| Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 after its slew round |
+| Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 after its slew round (gate-level bench again at `042417f`) |
 | Control outputs after reset | never unknown | passes at both levels | tile 8, top 11 after its slew round, `make reset-x` |
 | Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | 5 loads, 8.1%, 0 shapes, floorplan passes | top 11 after its slew round, `make top-reports` |
 | Flat timing across the hierarchy, SS and FF, both modes | no violation | met: setup +9.9 ps, hold +1.9 ps | top 11 after its slew round, `make flat-timing` |
@@ -109,6 +114,10 @@ The sign-off command `signoff` is a tool that the project needs and does not con
 `SIGNOFF PASS` counts as signed off.
 
 `build/` is a plain folder in a fresh checkout. On a development machine you can make it a link to a cache.
+The flow redoes a stage when a source is newer than its result. Each top-level `make` first gives every source
+whose content is unchanged the date that it had at the last call (`scripts/keep_dates.py`, which records them
+in `build/source_dates.json`), so a checkout or an undone edit redoes no stage. To redo a stage, delete its
+result.
 
 ## Layout of the repository
 
