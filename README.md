@@ -69,13 +69,19 @@ and their settings are committed but off.
 | Scan shift through every chain, both levels | no broken chain | 2 of 2 tile chains, 10 of 10 top chains | tile 8, top 11 after its slew round, `make scan-shift` |
 | Sign-off at both levels | SIGNOFF PASS | tile `SIGNOFF PASS`; top `SIGNOFF PASS, 29 checks` | tile 8, top 11 after its slew round |
 
-Open items stand in the run records; `signoff/pending` is empty. Still open: CI took 59 minutes on its last
-recorded run, against an aim of 20; `make signoff` has not been seen to run through from a clean checkout
-since the slew round joined it; the top's tree is balanced at SS alone and carries about 9,000 hold buffers
-(`runs/top_route_6.rst`); ORFS redoes a stage when its inputs are newer, not changed, so on a machine where
-the top's `config.mk` was edited after its run, `make top-handoff` would build the top again from synthesis.
-On a 47 GB machine a whole top sign-off run needs `-j 2` and nothing heavy beside it, and even then the kernel
-stopped one mutant proof (`runs/signoff.rst`).
+Open items stand in the run records; `signoff/pending` is empty. Still open:
+
+- CI took 73 minutes on its last recorded run, against an aim of 20. It now runs in two streams, each of which
+  took 27 to 28 minutes alone (`runs/ci.rst`).
+- `make signoff` from a clean checkout rebuilt the tile bit for bit and signed it off (`SIGNOFF PASS`), and
+  rebuilt the top identically through its first detailed route; it has not been seen to run through the top's
+  ECO, second route, slew round and sign-off (`runs/rebuild.rst`).
+- The top's tree is balanced at SS alone and carries about 9,000 hold buffers (`runs/top_route_6.rst`).
+- Flat hold at FF is +1.9 ps, where the view-based run reads +7.2 ps, so the tiles' inputs have little margin.
+- Twelve surviving mutants, six at each level, have no test; `runs/signoff.rst` gives for each the reason
+  why no port shows it, from the RTL and from traces, not from a proof.
+- On a 47 GB machine a whole top sign-off run needs `-j 2` and nothing heavy beside it, and even then the
+  kernel stopped one mutant proof (`runs/signoff.rst`).
 
 ## Using the repository
 
