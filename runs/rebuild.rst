@@ -5,7 +5,7 @@ Rebuild from a clean checkout
 ``make signoff`` ran in a fresh clone of commit ``c477077`` on this machine, with an empty ``build/``, from
 04:32 UTC. Its first two steps build the tile to GDS while the top is placed on the placed tile's views, then
 sign the tile off while the top is laid out on the routed tile's views, repaired in its ECO round, routed again
-and repaired for slew. The run was stopped at 08:08 in the top's ECO round, so the top's second route, slew
+and repaired for slew. The run was stopped at 08:06 in the top's ECO round, so the top's second route, slew
 round and sign-off did not run (see below).
 
 Tile
@@ -50,7 +50,7 @@ repair (2,196 cells added, 69 resized, with the same legalization moves) and the
 first two iterations of its incremental detailed route (8,293 and 2,979). Run top 11's round then stalled at
 2,928 violations up to its 64th iteration (112 minutes for the whole round), and its wires are thrown away by
 ``make top-reroute``, which routes the ECO's placement again from the start. With that route at its fifth
-iteration, 57 minutes into the round and beside other runs, it was stopped so that the CI could be timed on a
+iteration, 55 minutes into the round and beside other runs, it was stopped so that the CI could be timed on a
 quieter machine.
 
 Not shown by this run: that the second route, the slew round and the top's sign-off repeat run top 11's
