@@ -44,9 +44,12 @@ count (``NUM_CORES`` 8 for the tile, 7 for the top), so its results do not chang
 to. The estimate from the parts above is 29 minutes, set by the layout stream. The CI of the next landing gives
 the first figure for the whole command.
 
-What was not done
------------------
+Whole command
+-------------
 
-The whole two-stream ``make ci`` was not run here before landing, because ``make signoff`` held 22 to 25 GB
-in detailed routing at the same time and the mutants' first quarter hour needs about 40 GB. Its streams were
-each run alone (above).
+``.ci/run`` in a clean clone of commit ``ae263ce``, with an empty ``HOME``, passed in 1,367 s (22.8 minutes).
+The layout stream ended last. For its first 11 minutes the stopped ``make signoff`` was still routing the top
+on cores 7 to 14 with 22 GB, memory in use peaked at 43.7 GB, and the kernel stopped the mutant check's longer
+proof session (the check noted that its survivors were not tried for equivalence, and passed). The mutant check
+therefore took 935 s instead of the 1,448 s it took alone. On a quiet machine the function stream should take
+about 27 minutes (2.5 for the model, benches and coverage, 24 for the mutants), which then sets the CI's time.

@@ -71,8 +71,10 @@ and their settings are committed but off.
 
 Open items stand in the run records; `signoff/pending` is empty. Still open:
 
-- CI took 73 minutes on its last recorded run, against an aim of 20. It now runs in two streams, each of which
-  took 27 to 28 minutes alone (`runs/ci.rst`).
+- CI took 73 minutes on its last recorded run, against an aim of 20. It now runs in two streams: a whole
+  `.ci/run` in a clean clone passed in 23 minutes, with one mutant proof stopped by the kernel, and about 27
+  are expected on a quiet machine, where the mutant check's two proof sessions of the whole top take the first
+  15 minutes of its 24 (`runs/ci.rst`).
 - `make signoff` from a clean checkout rebuilt the tile bit for bit and signed it off (`SIGNOFF PASS`), and
   rebuilt the top identically through its first detailed route; it has not been seen to run through the top's
   ECO, second route, slew round and sign-off (`runs/rebuild.rst`).
@@ -96,8 +98,8 @@ The test command is
 which runs the model's self-test, the bench on the RTL for both levels, coverage, the mutants, the flows of
 both levels through placement with their floorplan and scan checks, and `signoff run --early` on both levels.
 It runs two streams side by side, each on its own cores: the function checks and then the mutants, and the
-layout part. Run one after the other, the same work took 73 minutes in the last recorded CI run; the streams
-timed alone here took about 27 and 28 minutes (`runs/ci.rst`). `.ci/run` calls it.
+layout part. Run one after the other, the same work took 73 minutes in the last recorded CI run; in two streams
+it passed in 23 minutes in a clean clone here (`runs/ci.rst`). `.ci/run` calls it.
 
 | Target | What it does |
 |---|---|
