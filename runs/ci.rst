@@ -41,14 +41,14 @@ Change
 ``make ci`` now runs two streams side by side. Cores 0 to 6 take the model, the benches, coverage and then
 the mutants at ``-j 5``, and cores 7 to 14 take the flows and the early sign-off runs. The flow keeps its thread
 count (``NUM_CORES`` 8 for the tile, 7 for the top), so its results do not change with the cores it is pinned
-to. The estimate from the parts above is 29 minutes, set by the layout stream. The CI of the next landing gives
-the first figure for the whole command.
+to. The layout stream's time above was taken on seven cores for the tile's eight threads; on its own eight
+cores it took under 23 minutes (below).
 
 Whole command
 -------------
 
 ``.ci/run`` in a clean clone of commit ``ae263ce``, with an empty ``HOME``, passed in 1,367 s (22.8 minutes).
-The layout stream ended last. For its first 11 minutes the stopped ``make signoff`` was still routing the top
+The layout stream ended last. For its first 11 minutes ``make signoff``, stopped then, was still routing the top
 on cores 7 to 14 with 22 GB, memory in use peaked at 43.7 GB, and the kernel stopped the mutant check's longer
 proof session (the check noted that its survivors were not tried for equivalence, and passed). The mutant check
 therefore took 935 s instead of the 1,448 s it took alone. On a quiet machine the function stream should take
