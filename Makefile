@@ -11,7 +11,7 @@ ifeq ($(MAKELEVEL),0)
 $(info $(shell $(PYTHON) $(ROOT)/scripts/keep_dates.py $(ROOT)))
 endif
 
-.PHONY: all model vectors bench mutants coverage ci ci-function ci-layout-side ci-layout scan-shift reset-x reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
+.PHONY: all model vectors bench mutants coverage ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
 
 all: ci
 
@@ -41,17 +41,19 @@ include flow/bc7e_tile/Makefile.inc
 include flow/bc7e_top/Makefile.inc
 
 # Continuous integration
-# Three streams run side by side, each on its own cores: the model, the benches and coverage, then the
-# mutants (cores 0 to 6); and the flows of both levels through placement with their checks and early sign-off
-# (cores 7 to 14). The mutants' two proof sessions take about 40 GB together in their first quarter hour, and
-# the flows up to 2 GB beside them. Each stream's output is printed whole when it ends (--output-sync).
+# Three streams run side by side: the model, the benches and coverage, and the mutants share cores 0 to 6, and
+# the flows of both levels through placement with their checks and early sign-off take cores 7 to 14. The
+# mutants' two proof sessions take about 40 GB together in their first quarter hour, and the other streams up
+# to 4 GB beside them. Each target's output is printed whole when it ends (--output-sync).
 CI_FUNCTION_CPUS = 0-6
 CI_LAYOUT_CPUS = 7-14
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-function ci-layout-side
+	$(MAKE) -j 3 --output-sync=target ci-function ci-mutants ci-layout-side
 
 ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) model bench coverage
+
+ci-mutants:
 	$(MAKE) mutants MUTANT_CPUS=$(CI_FUNCTION_CPUS)
 
 ci-layout-side:
