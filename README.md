@@ -37,6 +37,10 @@ buffers, 5 drivers made stronger, 8 nets routed again, 0 routing violations). It
 modes, is `SIGNOFF PASS, 29 checks` (`runs/signoff.rst`). On the same database the project's flat timing, scan shift
 simulation, four-state reset simulation and reports pass.
 
+`make signoff` in a clean checkout rebuilt the tile bit for bit (databases, netlist and DEF by SHA-1, GDS by
+geometry) and signed it off again, and built the top identically through its first route and its ECO round's
+repair before it was stopped (`runs/rebuild.rst`).
+
 Three runs on top 11's placement tried to cure the cause of its many hold buffers, a tree balanced on a clock
 wire estimate that sign-off's extraction does not bear out (`runs/top_route_6.rst`). None of them was routed,
 and their settings are committed but off.
