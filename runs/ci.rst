@@ -38,8 +38,8 @@ peaked at 40.7 GB, with the tile flow of ``make signoff`` beside the check.
 Change
 ------
 
-``make ci`` now runs two streams side by side. Cores 0 to 6 take the model, the benches, coverage and then
-the mutants at ``-j 5``, and cores 7 to 14 take the flows and the early sign-off runs. The flow keeps its thread
+``make ci`` now runs three streams side by side. Cores 0 to 6 take the model, the benches and coverage, and
+beside them the mutants at ``-j 5``, and cores 7 to 14 take the flows and the early sign-off runs. The flow keeps its thread
 count (``NUM_CORES`` 8 for the tile, 7 for the top), so its results do not change with the cores it is pinned
 to. The layout stream's time above was taken on seven cores for the tile's eight threads; on its own eight
 cores it took under 23 minutes (below).
@@ -53,3 +53,8 @@ on cores 7 to 14 with 22 GB, memory in use peaked at 43.7 GB, and the kernel sto
 proof session (the check noted that its survivors were not tried for equivalence, and passed). The mutant check
 therefore took 935 s instead of the 1,448 s it took alone. On a quiet machine the function stream should take
 about 27 minutes (2.5 for the model, benches and coverage, 24 for the mutants), which then sets the CI's time.
+
+A second ``.ci/run``, on commit ``41874fc`` with the mutants started at once beside the model, benches and
+coverage, ran on a quiet machine and passed in 1,537 s (25.6 minutes). The mutant check set that time (1,534 s,
+with both proof sessions completed), the layout stream ended after 21.5 minutes and the function stream after
+2.3. Memory in use peaked at 39.9 GB.

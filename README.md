@@ -75,10 +75,9 @@ and their settings are committed but off.
 
 Open items stand in the run records; `signoff/pending` is empty. Still open:
 
-- CI took 73 minutes on its last recorded run, against an aim of 20. It now runs in two streams: a whole
-  `.ci/run` in a clean clone passed in 23 minutes, with one mutant proof stopped by the kernel, and about 27
-  are expected on a quiet machine, where the mutant check's two proof sessions of the whole top take the first
-  15 minutes of its 24 (`runs/ci.rst`).
+- CI took 73 minutes on its last recorded run, against an aim of 20. It now runs in three streams, and a whole
+  `.ci/run` in a clean clone on a quiet machine passed in 25.6 minutes. The mutant check sets that time: its
+  two proof sessions of the whole top take the first 14 minutes of its 25.6 (`runs/ci.rst`).
 - `make signoff` from a clean checkout rebuilt the tile bit for bit and signed it off (`SIGNOFF PASS`), and
   rebuilt the top identically through its first detailed route; it has not been seen to run through the top's
   ECO, second route, slew round and sign-off (`runs/rebuild.rst`).
@@ -101,9 +100,9 @@ The test command is
 
 which runs the model's self-test, the bench on the RTL for both levels, coverage, the mutants, the flows of
 both levels through placement with their floorplan and scan checks, and `signoff run --early` on both levels.
-It runs two streams side by side, each on its own cores: the function checks and then the mutants, and the
-layout part. Run one after the other, the same work took 73 minutes in the last recorded CI run; in two streams
-it passed in 23 minutes in a clean clone here (`runs/ci.rst`). `.ci/run` calls it.
+It runs three streams side by side: the function checks and the mutants on cores 0 to 6, and the layout part
+on cores 7 to 14. Run one after the other, the same work took 73 minutes in the last recorded CI run; in
+streams it passed in 25.6 minutes in a clean clone here (`runs/ci.rst`). `.ci/run` calls it.
 
 | Target | What it does |
 |---|---|
