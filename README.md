@@ -79,8 +79,9 @@ Open items stand in the run records; `signoff/pending` is empty. Still open:
   `.ci/run` in a clean clone on a quiet machine passed in 25.6 minutes. The mutant check sets that time: its
   two proof sessions of the whole top take the first 14 minutes of its 25.6 (`runs/ci.rst`).
 - `make signoff` from a clean checkout rebuilt the tile bit for bit and signed it off (`SIGNOFF PASS`), and
-  rebuilt the top identically through its first detailed route; it has not been seen to run through the top's
-  ECO, second route, slew round and sign-off (`runs/rebuild.rst`).
+  rebuilt the top identically through its first detailed route and its ECO round's repair; it has not been
+  seen to run through the top's second route, slew round and sign-off (`runs/rebuild.rst`). The ECO round's
+  incremental detailed route takes about two hours, and `make top-reroute` throws its wires away.
 - The top's tree is balanced at SS alone and carries about 9,000 hold buffers (`runs/top_route_6.rst`).
 - Flat hold at FF is +1.9 ps, where the view-based run reads +7.2 ps, so the tiles' inputs have little margin.
 - Twelve surviving mutants, six at each level, have no test; `runs/signoff.rst` gives for each the reason
