@@ -20,3 +20,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: square tile at 60% starting utilization, 131.76 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 17361.0

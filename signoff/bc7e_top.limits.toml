@@ -60,3 +60,9 @@ output_ns = [0.0, 0.850]
 figure = "cycles_per_block_x_lanes"
 value = "bench_cycles_per_block * bench_lanes"
 max = 48.0
+
+# Outline at RTL freeze: two rows of four tiles with channels of at most 12 um, the keep-out at 35% of
+# the width in the south row, and the spine of SRAMs between the rows, 695 x 400 um
+[[goal]]
+figure = "die_area_um2"
+max = 278000.0
