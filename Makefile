@@ -4,6 +4,8 @@ SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff
+# Each build stage's start, end, elapsed time and exit status go to build/stage_times.tsv (scripts/timed).
+STAGE = $(ROOT)/scripts/timed $(ROOT)/build/stage_times.tsv
 
 # Sources whose content is unchanged get back their last date, so that a checkout redoes no stage
 # (scripts/keep_dates.py). To redo a stage, delete its result.
@@ -11,7 +13,7 @@ ifeq ($(MAKELEVEL),0)
 $(info $(shell $(PYTHON) $(ROOT)/scripts/keep_dates.py $(ROOT)))
 endif
 
-.PHONY: all model vectors bench mutants coverage ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
+.PHONY: all model vectors bench mutants coverage ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x scan-shift-tile scan-shift-top reset-x-tile reset-x-top reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
 
 all: ci
 
@@ -78,25 +80,25 @@ reports: tile-reports top-reports
 
 tile-reports:
 	mkdir -p $(REPORTS)
-	REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_tile_fanout.rpt \
+	$(STAGE) tile-fanout env REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_tile_fanout.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/fanout.tcl
-	REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	$(STAGE) tile-stage-balance env REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
 	    REPORT_SDC=constraints/bc7e_tile_func.sdc REPORT_FILE=$(REPORTS)/bc7e_tile_stage_balance.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/stage_balance.tcl
-	set -o pipefail; SLVT_DB=$(TILE_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
+	set -o pipefail; $(STAGE) tile-slvt env SLVT_DB=$(TILE_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
 	    $(REPORT_OPENROAD) -exit flow/scripts/slvt_share.tcl | tee $(REPORTS)/bc7e_tile_slvt_share.rpt
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	$(STAGE) tile-floorplan-check $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	    CHECK_DB=$(TILE_RESULTS)/6_final.odb
 
 top-reports:
 	mkdir -p $(REPORTS)
-	REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_fanout.rpt \
+	$(STAGE) top-fanout env REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_fanout.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/fanout.tcl
-	REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_routed_layout.rpt \
+	$(STAGE) top-routed-wires env REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_routed_layout.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/routed_layout.tcl
-	set -o pipefail; SLVT_DB=$(TOP_FINAL_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
+	set -o pipefail; $(STAGE) top-slvt env SLVT_DB=$(TOP_FINAL_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
 	    $(REPORT_OPENROAD) -exit flow/scripts/slvt_share.tcl | tee $(REPORTS)/bc7e_top_slvt_share.rpt
-	set -o pipefail; $(REPORT_OPENROAD) -python scripts/check_floorplan_top.py $(TOP_FINAL_RESULTS)/6_final.odb \
+	set -o pipefail; $(STAGE) top-floorplan-check $(REPORT_OPENROAD) -python scripts/check_floorplan_top.py $(TOP_FINAL_RESULTS)/6_final.odb \
 	    flow/bc7e_top/config.mk | tee $(REPORTS)/bc7e_top_floorplan.rpt
 
 # Netlist simulations: scan shift through every chain, no unknown control output after reset
@@ -109,16 +111,23 @@ TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 TILE_CHAINS = $(TILE_WORK)/reports/asap7/bc7e_tile/base/scan_chains.txt
 TOP_CHAINS = $(TOP_FINAL_WORK)/reports/asap7/bc7e_top/base/scan_chains.txt
 
-scan-shift:
-	$(SIM_RUN) $(ROOT)/scripts/scan_shift/scan_shift.tcl -level bc7e_tile -netlist $(TILE_NETLIST) \
+scan-shift: scan-shift-tile scan-shift-top
+reset-x: reset-x-tile reset-x-top
+
+scan-shift-tile:
+	$(STAGE) scan-shift-tile $(SIM_RUN) $(ROOT)/scripts/scan_shift/scan_shift.tcl -level bc7e_tile -netlist $(TILE_NETLIST) \
 	    -chains $(TILE_CHAINS) -work $(SIM_WORK)/scan_tile
-	$(SIM_RUN) $(ROOT)/scripts/scan_shift/scan_shift.tcl -level bc7e_top -netlist $(TOP_NETLIST) \
+
+scan-shift-top:
+	$(STAGE) scan-shift-top $(SIM_RUN) $(ROOT)/scripts/scan_shift/scan_shift.tcl -level bc7e_top -netlist $(TOP_NETLIST) \
 	    -chains $(TOP_CHAINS) -tile_netlist $(TILE_NETLIST) -tile_chains $(TILE_CHAINS) -work $(SIM_WORK)/scan_top
 
-reset-x:
-	$(SIM_RUN) $(ROOT)/scripts/reset_x/reset_x.tcl -level bc7e_tile -netlist $(TILE_NETLIST) \
+reset-x-tile:
+	$(STAGE) reset-x-tile $(SIM_RUN) $(ROOT)/scripts/reset_x/reset_x.tcl -level bc7e_tile -netlist $(TILE_NETLIST) \
 	    -work $(SIM_WORK)/reset_tile
-	$(SIM_RUN) $(ROOT)/scripts/reset_x/reset_x.tcl -level bc7e_top -netlist $(TOP_NETLIST) \
+
+reset-x-top:
+	$(STAGE) reset-x-top $(SIM_RUN) $(ROOT)/scripts/reset_x/reset_x.tcl -level bc7e_top -netlist $(TOP_NETLIST) \
 	    -tile_netlist $(TILE_NETLIST) -work $(SIM_WORK)/reset_top
 
 # Flat timing of the routed top with every tile flat, at SS and FF in both modes
@@ -128,7 +137,7 @@ FLAT_CPUS ?= 3
 FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/bc7e_top/parasitics/CORNER.spef
 FLAT_TILE_SPEF ?= $(SIGNOFF_OUT)/bc7e_tile/parasitics/CORNER.spef
 flat-timing:
-	taskset -c $(FLAT_CPUS) tclsh scripts/flat_timing/run.tcl \
+	$(STAGE) flat-timing taskset -c $(FLAT_CPUS) tclsh scripts/flat_timing/run.tcl \
 	    -top_netlist $(TOP_FINAL_RESULTS)/6_final.v -top_spef $(FLAT_TOP_SPEF) \
 	    -tile_netlist $(TILE_RESULTS)/6_final.v -tile_spef $(FLAT_TILE_SPEF) \
 	    -out build/flat_timing/final $(FLAT_ARGS)
@@ -139,10 +148,18 @@ handoff: tile-handoff
 
 # Sign-off build, outside CI
 # Every level is rebuilt to GDS, the top on the routed tile's views, and signed off with the project's own
-# reports. The top is placed while the tile is routed, and laid out while the tile is signed off on the
-# other cores. Each level's sign-off goes to build/signoff/NAME, where the top's levels check finds the tile's run.
+# scripts. The top is placed while the tile is routed, and laid out while the tile is signed off and checked on
+# the other cores. Each level's sign-off goes to build/signoff/NAME, where the top's levels check finds the
+# tile's run. Every stage keeps its result, so that a stopped run goes on from the last stage that ended: a
+# flow stage is redone when a source is newer (scripts/keep_dates.py gives unchanged sources their old dates),
+# and a sign-off run when the content of one of its inputs changed (scripts/signoff_stamp.py). Each stage's
+# times go to build/stage_times.tsv. The project's scripts run with make -k, so that one miss stops no other.
 SIGNOFF_TILE_CPUS ?= 0-6
-.PHONY: top-layout
+SIGNOFF_TILE_JOBS ?= 3
+# Two jobs at most for the top: with more, the kernel stopped the top's run for lack of memory on a 47 GB
+# machine (runs/signoff.rst, run top 11 after its slew round).
+SIGNOFF_TOP_JOBS ?= 2
+.PHONY: top-layout tile-scripts top-scripts
 
 signoff:
 	$(MAKE) -j 2 tile-final top-place
@@ -150,16 +167,25 @@ signoff:
 	$(MAKE) signoff-top
 
 signoff-tile: tile-final
-	-taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/bc7e_tile.toml -j 3
+	if ! $(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_tile; then \
+	  $(STAGE) signoff-tile taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/bc7e_tile.toml -j $(SIGNOFF_TILE_JOBS) --record; \
+	  $(PYTHON) scripts/signoff_stamp.py write $(SIGNOFF_OUT)/bc7e_tile; \
+	fi
+	-$(MAKE) -k tile-scripts SIM_CPUS=$(SIGNOFF_TILE_CPUS) REPORT_CPUS=$(firstword $(subst -, ,$(SIGNOFF_TILE_CPUS)))
+
+tile-scripts: tile-reports reset-x-tile scan-shift-tile
 
 top-layout:
 	$(MAKE) TILE_VIEW_STAGE=final top-final-eco top-feed-points
 
-# Two jobs at most: with more, the kernel stopped the top's run for lack of memory on a 47 GB machine
-# (runs/signoff.rst, run top 11 after its slew round).
 signoff-top: signoff-tile top-layout
-	-signoff run signoff/bc7e_top.toml -j 2
-	$(MAKE) -k reports flat-timing reset-x scan-shift FLAT_ARGS=-report_only
+	if ! $(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_top; then \
+	  $(STAGE) signoff-top signoff run signoff/bc7e_top.toml -j $(SIGNOFF_TOP_JOBS) --record; \
+	  $(PYTHON) scripts/signoff_stamp.py write $(SIGNOFF_OUT)/bc7e_top; \
+	fi
+	-$(MAKE) -k top-scripts FLAT_ARGS=-report_only
+
+top-scripts: top-reports flat-timing reset-x-top scan-shift-top
 
 clean:
 	rm -rf build/*

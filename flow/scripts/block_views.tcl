@@ -41,10 +41,25 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# Drive the clock pins with the top's edge
+# The top delivers 35 to 36 ps of slew at SS and 30 to 31 ps at FF to the tiles' clock pins (run top 11, flat
+# timing). An ideal edge would read the tile's insertion delay about 6 ps short.
+if { [info exists ::env(VIEW_CLOCK_SLEW_PS)] && $::env(VIEW_CLOCK_SLEW_PS) ne "" } {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set_input_transition $::env(VIEW_CLOCK_SLEW_PS) [get_ports [get_full_name $source]]
+    }
+  }
+}
+
 # Write the views
 set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 write_timing_model $::env(VIEW_DIR)/${name}_$corner.lib
+if { [info exists ::env(VIEW_EARLY_ARCS)] && $::env(VIEW_EARLY_ARCS) } {
+  source [file join [file dirname [info script]] early_arcs.tcl]
+  early_arcs_write $::env(VIEW_DIR)/${name}_$corner.lib
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }

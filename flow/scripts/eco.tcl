@@ -1,6 +1,8 @@
 # Routed-database ECO
 #
-# Repairs the timing misses of a routed database and routes only what the repair changed.
+# Repairs the timing misses of a routed database and routes only what the repair changed. With ECO_ROUTE = 0 it
+# stops after the repair and legalization and writes the placement as 5_4_eco.odb, for a route from the start
+# (the top's flow); nothing is routed here then.
 # ECO_SPEF_DIR, when set, names a folder with SS.spef and FF.spef from the sign-off extraction of the same
 # routed database; the repair then sees the parasitics that sign-off times with. Without it, the flow's own
 # extraction serves both corners. ECO_EDITS_TCL, when set, is sourced before the repair: a level's own
@@ -196,66 +198,85 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental
 
-# Take the wires off every net whose terminals changed or moved
-set after [net_terminals $block]
-set touched 0
-dict for {name terminals} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $terminals } {
-    set net [$block findNet $name]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-puts "eco: $touched nets to route again"
-
-# Route the changed nets and fill the rows again
-# The router can stop on a pin without an access point (DRT-1231) on a cell that the legalization left beside a
-# new one (run top 11: u_collector/slot_written_q[444]/SE, ten minutes in). The pin is read from the log, the
-# wires of every net on its cell are taken off, and the router runs again, at most ECO_ROUTE_TRIES times.
-set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-set route_try 1
-while { [catch {
-  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt] -droute_end_iter 64 -verbose 1
-} message] } {
-  set pins {}
-  after 2000
-  if { [file exists $log_file] } {
-    set stream [open $log_file]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-  }
-  set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 1}]
-  if { [llength $pins] == 0 || $route_try >= $tries } {
-    error "eco: detailed_route stopped in try $route_try: $message"
-  }
-  # The log writes the cell's name as the database holds it, with its brackets escaped
-  set pin_name [lindex $pins end]
-  set cut [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if { $inst eq "NULL" } {
-    error "eco: detailed_route stopped on $pin_name, whose cell is not found"
-  }
-  set cleared 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+set changed [expr {$added + $resized}]
+set route_here [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) != 0}]
+file delete -force [file join $::env(RESULTS_DIR) eco_unchanged]
+if { !$route_here } {
+  # Join the new cells to the supplies here, since no fill step follows that would.
+  global_connect
+  orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
+  write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_4_eco.sdc]
+  puts "eco: written 5_4_eco.odb, not routed"
+} elseif { $changed == 0 } {
+  # Nothing to route: the input stands as the result, and the flow need not finish again.
+  file copy -force [file join $::env(RESULTS_DIR) 5_route_pre_eco.odb] [file join $::env(RESULTS_DIR) 5_route.odb]
+  write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_route.sdc]
+  set stream [open [file join $::env(RESULTS_DIR) eco_unchanged] w]
+  puts $stream "no cell added or resized"
+  close $stream
+  puts "eco: no cell added or resized; 5_route.odb is the input"
+} else {
+  # Take the wires off every net whose terminals changed or moved
+  set after [net_terminals $block]
+  set touched 0
+  dict for {name terminals} $after {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $terminals } {
+      set net [$block findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
     }
   }
-  incr route_try
-  puts "eco: detailed_route stopped on $pin_name; wires of $cleared nets on its cell taken off, try $route_try"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+  puts "eco: $touched nets to route again"
 
-orfs_write_db [file join $::env(RESULTS_DIR) 5_route.odb]
-write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_route.sdc]
-puts "eco: written"
+  # Route the changed nets and fill the rows again
+  # The router can stop on a pin without an access point (DRT-1231) on a cell that the legalization left beside a
+  # new one (run top 11: u_collector/slot_written_q[444]/SE, ten minutes in). The pin is read from the log, the
+  # wires of every net on its cell are taken off, and the router runs again, at most ECO_ROUTE_TRIES times.
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set route_try 1
+  while { [catch {
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  } message] } {
+    set pins {}
+    after 2000
+    if { [file exists $log_file] } {
+      set stream [open $log_file]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+      close $stream
+    }
+    set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 1}]
+    if { [llength $pins] == 0 || $route_try >= $tries } {
+      error "eco: detailed_route stopped in try $route_try: $message"
+    }
+    # The log writes the cell's name as the database holds it, with its brackets escaped
+    set pin_name [lindex $pins end]
+    set cut [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      error "eco: detailed_route stopped on $pin_name, whose cell is not found"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    incr route_try
+    puts "eco: detailed_route stopped on $pin_name; wires of $cleared nets on its cell taken off, try $route_try"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  orfs_write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+  write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_route.sdc]
+  puts "eco: written"
+}
