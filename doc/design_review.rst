@@ -63,12 +63,12 @@ First review
      - A generated ``cfg_clk`` on its own port gets no source latency, so the timer assumes that both clocks' edges coincide.
      - moderate
      - The SoC delivers the ``cfg_clk`` edge within 50 ps of the ``core_clk`` edge, and the constraints add the window to the uncertainty of the paths between the clocks, each way.
-     - Sign-off timing in ``func`` at SS and FF, not run yet
+     - Sign-off timing of run "top 11" after its slew round, with the window in the constraints. Setup and hold pass at SS, TT and FF in ``func`` and ``shift``, by +41.3 ps and +7.2 ps at the worst corner. Flat timing of the same database passes by +9.9 ps and +1.9 ps.
    * - R10
      - Every SRAM input needs 55 ps of hold, which would cost about 2,900 hold buffers.
      - moderate
      - SRAM clock pins are planned about 50 ps ahead of the register tree.
-     - Hold at FF after the clock tree, with the hold-buffer count, not run yet
+     - Hold at FF after the clock tree and the hold-buffer count, in runs "top 5" to "top 14". In run "top 11" the SRAM clocks came out 63.4 to 77.5 ps ahead of the register mean, and hold repair still inserted 9,126 buffers after the tree and 641 at global route. Its ECO round added 2,196 cells, and its final database holds 11,937 hold buffers. Sign-off hold at FF then passes (+7.2 ps after the slew round). Of the buffers after the tree, 3,698 drive scan inputs, not SRAM inputs, and the tree is balanced at SS only (run record "Top tree, sixth").
    * - R11
      - Copying the south row's columns leaves a 90 um channel in the north row.
      - minor
@@ -96,7 +96,7 @@ Second review
      - The top's 2% drop budget counts six SRAMs at 3 mW each but not the eight tiles, whose current crosses the same M8 and M9 mesh.
      - serious
      - None in the design. The top's drop check loads each hardened tile with the power of its own sign-off run on the top's workload, and the top's configuration sets no tile power that would replace it.
-     - Top-level sign-off ``ir`` check, not run yet
+     - Top-level sign-off ``ir`` check, with each tile at the power of its own run on the workload. Run "top 8" missed the 2% limit (2.73% on VDD), and the M8 and M9 mesh was widened from run "top 9" on. Run "top 11" after its slew round passes with 1.26% on VDD and 1.57% on VSS, each tile at the 21.07 mW of run "tile 8".
    * - S2
      - A frame that ends on a first beat leaves its earlier blocks in the input buffer, because no hand-over condition holds. After 128 blocks and a pause, the frame's end mark has no block left to travel with.
      - serious

@@ -440,19 +440,73 @@ the south row MX, so that both rows face the spine.
 Sizes
 -----
 
-The tile is sized from its synthesized cell area with every flop counted as a scan flop (``SDFHx1``). At
-``LANES = 1`` that area is about 11,140 um2, which needs a core of about 18,600 um2 at 60%. The core is
-135.81 um square, and the die 137.97 um square with a 1.08 um margin.
+The plan estimated 24,000 cells for a tile at ``LANES = 2`` and 12,000 for the top, about 204,000 for the
+whole block. Both levels came out far larger. The table gives the levels as built, with the counts that
+sign-off makes: synthesized cells, logic cells with buffers and ties aside (the ``size`` check), and placed
+cells of the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - Synthesized
+     - Logic cells
+     - Placed
+     - Run
+   * - tile, ``LANES = 1``
+     - 24,000
+     - 73,582
+     - 69,424
+     - 77,996
+     - tile 8
+   * - top, without the tiles' contents
+     - 12,000
+     - 21,433
+     - 20,042
+     - 39,441
+     - top 11 after its slew round
+   * - whole block
+     - 204,000
+     -
+     - 575,434
+     -
+     - top 11 after its slew round
+
+The synthesized counts stand in the sign-off records of both runs. The other counts come from the sign-off
+reports of the same runs, the whole block's from the top's ``levels`` check (eight tiles and the top). The tile's
+logic count is also the one that the tile size record gives for synthesis without Booth recoding.
+
+The tile is about three times its estimate because the refit runs its four channels in parallel, with eight
+endpoint multipliers and twelve numerator multipliers. Issuing the channels in turn on shared multipliers would
+add three cycles that the 16-cycle refit bound does not have (design review, row R7). The refit held 64.7% of the
+tile's logic cells in run "tile 7". The synthesis runs of the first sizing gave 67,750, 78,311 and 92,284 cells
+at ``LANES`` 1, 2 and 4, so ``LANES`` is 1, the count nearest the estimate that still encodes a block every 48
+cycles.
+
+The top's synthesized count is 21,433, and no run record breaks it down. Most of its growth after synthesis
+is hold buffers. Run "top 11" inserted 9,126 after the clock tree and 641 at global route, its ECO round added
+2,196 cells, and its final database holds 11,937 hold buffers. The tree is balanced at SS on a clock wire
+estimate that sign-off's extraction does not bear out, and three runs that tried to cure that were not routed.
+
+These counts replace the plan's estimates. The design is not changed to meet them. No cell is added to reach a
+size, and no function is cut. The ``size`` check holds each level to 1.5 times the planned count of its
+limits, 48,000 cells for the tile and 24,000 for the top, so to 72,000 and 36,000 logic cells.
+
+The tile's outline follows its synthesized cell area, with every flop counted as the scan flop (``SDFHx1``)
+that replaces it. In run "tile 8" that area is 10,042 um2 with 8,818 flops (its floorplan log). At 60% it needs
+a core of 129.6 um square (480 rows), and with a 1.08 um margin the die is 131.76 um square, against the 78 um
+of the plan.
 
 With tile side ``T``, channel ``c`` between tiles, a gap ``g`` on each side of the keep-out and an edge margin
 ``m``, the south row east of the keep-out sets the die width ``W``::
 
     0.65 W >= 20 + g + 3T + 2c + m
 
-With ``T = 137.97``, ``c = 12``, ``g = 6`` and ``m = 5`` um this gives ``W >= 721.4``, and the die is 725 um wide
-(rounded up to 5 um).
-The height is two rows and the spine, ``2 (m + T) + 124`` um, where the spine holds the 84 um SRAMs and a
-20 um routing strip along each row, so the die is 410 um high.
+With ``T = 131.76``, ``c = 12``, ``g = 6`` and ``m = 5`` um this gives ``W >= 692.7``, and the die is 695 um wide
+(rounded up to 5 um). The height is two rows and the spine, ``2 (m + T) + 124`` um, where the spine holds the
+84 um SRAMs and a 20 um routing strip along each row, so the die is 400 um high. These are the outlines of runs
+"tile 8" and "top 11", which the RTL freeze record lists as built.
 
 Placement
 ---------
