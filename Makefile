@@ -156,9 +156,13 @@ handoff: tile-handoff
 # times go to build/stage_times.tsv. The project's scripts run with make -k, so that one miss stops no other.
 SIGNOFF_TILE_CPUS ?= 0-6
 SIGNOFF_TILE_JOBS ?= 3
-# Two jobs at most for the top: with more, the kernel stopped the top's run for lack of memory on a 47 GB
-# machine (runs/signoff.rst, run top 11 after its slew round).
-SIGNOFF_TOP_JOBS ?= 2
+# The top's run at -j 2 took 253 minutes, most of them in DRC windows that run two at a time. On a 47 GB machine
+# its first quarter hour already fills memory (the sign-off process with the GDS of the whole die, 15 GB, and the
+# mutant check's two proof sessions, up to 20 GB each), and at -j 7 the kernel stopped the sign-off process
+# itself (runs/signoff.rst, run top 11 after its slew round). scripts/oom_guard.py raises the OOM score of every
+# process that the sign-off process starts, so that the kernel stops a proof session first, which the mutant
+# check notes, and not the sign-off process.
+SIGNOFF_TOP_JOBS ?= 3
 .PHONY: top-layout tile-scripts top-scripts
 
 signoff:
@@ -180,7 +184,7 @@ top-layout:
 
 signoff-top: signoff-tile top-layout
 	if ! $(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_top; then \
-	  $(STAGE) signoff-top signoff run signoff/bc7e_top.toml -j $(SIGNOFF_TOP_JOBS) --record; \
+	  $(STAGE) signoff-top $(PYTHON) scripts/oom_guard.py signoff run signoff/bc7e_top.toml -j $(SIGNOFF_TOP_JOBS) --record; \
 	  $(PYTHON) scripts/signoff_stamp.py write $(SIGNOFF_OUT)/bc7e_top; \
 	fi
 	-$(MAKE) -k top-scripts FLAT_ARGS=-report_only
