@@ -90,6 +90,10 @@ proc early_arcs_write { lib_file } {
       foreach value $old load $loads early_value [dict get $early "$pin $table"] {
         set error [expr {abs($value - [dict get $late_values "$pin $table $load"])}]
         if { $error > 1.0 } {
+          if { $far == 0 } {
+            set first_far [format "%s %s at %s fF: written %.2f, late %.2f" $pin $table $load $value \
+                             [dict get $late_values "$pin $table $load"]]
+          }
           incr far
         }
         if { $error > $worst_late_error } {
@@ -112,7 +116,8 @@ proc early_arcs_write { lib_file } {
   # Check the reading of the load index: the late arrivals must match the written arcs
   # A few outputs of run tile 8 read up to 9 ps apart at the smallest loads, so 90% of the entries must agree.
   if { $far > 0.1 * $compared } {
-    error [format "early_arcs: %d of %d late arrivals differ from the written arcs by more than 1 ps" $far $compared]
+    error [format "early_arcs: %d of %d late arrivals differ from the written arcs by more than 1 ps, first %s" \
+             $far $compared $first_far]
   }
   set stream [open $lib_file w]
   puts -nonewline $stream [join $written "\n"]
