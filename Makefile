@@ -55,8 +55,11 @@ ci:
 ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) model bench coverage
 
+# The mutant runs and the survivors' proofs start only when the longer proof session ends (13 minutes in), and
+# took 11 minutes after it at -j 5 (runs/ci.rst); by then the function stream has long ended, so they take
+# all seven of its cores.
 ci-mutants:
-	$(MAKE) mutants MUTANT_CPUS=$(CI_FUNCTION_CPUS)
+	$(MAKE) mutants MUTANT_CPUS=$(CI_FUNCTION_CPUS) MUTANT_JOBS=7
 
 ci-layout-side:
 	$(MAKE) ci-layout TILE_CPUS=$(CI_LAYOUT_CPUS) TOP_EARLY_CPUS=$(CI_LAYOUT_CPUS) TOP_CPUS=$(CI_LAYOUT_CPUS) \
