@@ -13,7 +13,7 @@ ifeq ($(MAKELEVEL),0)
 $(info $(shell $(PYTHON) $(ROOT)/scripts/keep_dates.py $(ROOT)))
 endif
 
-.PHONY: all model vectors bench mutants coverage ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x scan-shift-tile scan-shift-top reset-x-tile reset-x-top reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
+.PHONY: all model vectors bench mutants coverage ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x scan-shift-tile scan-shift-top reset-x-tile reset-x-top reports tile-reports top-reports tile-fanout tile-stage-balance top-fanout flat-timing handoff handoff-check handoff-check-test signoff signoff-tile signoff-top clean
 
 all: ci
 
@@ -78,28 +78,35 @@ REPORT_OPENROAD = taskset -c $(REPORT_CPUS) openroad -no_init -no_splash -thread
 
 reports: tile-reports top-reports
 
-tile-reports:
-	mkdir -p $(REPORTS)
-	$(STAGE) tile-fanout env REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_tile_fanout.rpt \
-	    $(REPORT_OPENROAD) -exit scripts/reports/fanout.tcl
-	$(STAGE) tile-stage-balance env REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
-	    REPORT_SDC=constraints/bc7e_tile_func.sdc REPORT_FILE=$(REPORTS)/bc7e_tile_stage_balance.rpt \
-	    $(REPORT_OPENROAD) -exit scripts/reports/stage_balance.tcl
+tile-reports: tile-fanout tile-stage-balance
 	set -o pipefail; $(STAGE) tile-slvt env SLVT_DB=$(TILE_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
 	    $(REPORT_OPENROAD) -exit flow/scripts/slvt_share.tcl | tee $(REPORTS)/bc7e_tile_slvt_share.rpt
 	$(STAGE) tile-floorplan-check $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	    CHECK_DB=$(TILE_RESULTS)/6_final.odb
 
-top-reports:
+tile-fanout:
 	mkdir -p $(REPORTS)
-	$(STAGE) top-fanout env REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_fanout.rpt \
+	$(STAGE) tile-fanout env REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_tile_fanout.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/fanout.tcl
+
+tile-stage-balance:
+	mkdir -p $(REPORTS)
+	$(STAGE) tile-stage-balance env REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    REPORT_SDC=constraints/bc7e_tile_func.sdc REPORT_FILE=$(REPORTS)/bc7e_tile_stage_balance.rpt \
+	    $(REPORT_OPENROAD) -exit scripts/reports/stage_balance.tcl
+
+top-reports: top-fanout
 	$(STAGE) top-routed-wires env REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_routed_layout.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/routed_layout.tcl
 	set -o pipefail; $(STAGE) top-slvt env SLVT_DB=$(TOP_FINAL_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
 	    $(REPORT_OPENROAD) -exit flow/scripts/slvt_share.tcl | tee $(REPORTS)/bc7e_top_slvt_share.rpt
 	set -o pipefail; $(STAGE) top-floorplan-check $(REPORT_OPENROAD) -python scripts/check_floorplan_top.py $(TOP_FINAL_RESULTS)/6_final.odb \
 	    flow/bc7e_top/config.mk | tee $(REPORTS)/bc7e_top_floorplan.rpt
+
+top-fanout:
+	mkdir -p $(REPORTS)
+	$(STAGE) top-fanout env REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_fanout.rpt \
+	    $(REPORT_OPENROAD) -exit scripts/reports/fanout.tcl
 
 # Netlist simulations: scan shift through every chain, no unknown control output after reset
 # The top's scan run takes over an hour and about 9 GB, so it runs in make signoff and not in CI.
@@ -143,8 +150,40 @@ flat-timing:
 	    -out build/flat_timing/final $(FLAT_ARGS)
 
 # Hand-off views of both levels in build/handoff
-handoff: tile-handoff
-	$(MAKE) TILE_VIEW_STAGE=final top-handoff
+# The targets read the databases and sign-off runs as they stand and build no flow stage (flow/*/Makefile.inc).
+HANDOFF_CPUS ?= 4
+HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads 1
+handoff: tile-handoff top-handoff
+
+# Read every view back as integration would: LEF and Liberty in OpenROAD, GDS in KLayout
+# Each sample port names the clock pin whose clock-to-output arc, or setup and hold arcs, the view must give it.
+TILE_HANDOFF_SAMPLE = fb_done:core_clk rs_valid:core_clk rs_data[0]:core_clk rs_data[127]:core_clk \
+    rs_tag[9]:core_clk scan_out[1]:core_clk fb_valid:core_clk fb_beat[1]:core_clk fb_data[0]:core_clk \
+    fb_data[255]:core_clk rs_grant:core_clk scan_in[0]:core_clk
+TOP_HANDOFF_SAMPLE = s_axis_tready:core_clk m_axis_tvalid:core_clk m_axis_tdata[0]:core_clk \
+    m_axis_tdata[127]:core_clk m_axis_tlast:core_clk scan_out[9]:cfg_clk s_axil_rdata[0]:cfg_clk \
+    s_axil_bvalid:cfg_clk s_axis_tvalid:core_clk s_axis_tdata[0]:core_clk s_axis_tdata[255]:core_clk \
+    m_axis_tready:core_clk scan_in[8]:core_clk s_axil_awvalid:cfg_clk s_axil_wdata[0]:cfg_clk
+HANDOFF_CHECK = $(PYTHON) scripts/handoff/check.py --cpus $(HANDOFF_CPUS)
+
+handoff-check:
+	$(HANDOFF_CHECK) --name bc7e_tile --dir build/handoff/bc7e_tile --sample "$(TILE_HANDOFF_SAMPLE)"
+	$(HANDOFF_CHECK) --name bc7e_top --dir build/handoff/bc7e_top --sample "$(TOP_HANDOFF_SAMPLE)"
+
+# The same check on a tile LEF with one pin renamed (tests/handoff/rename_pin.py) must fail
+HANDOFF_BAD = build/handoff_bad
+handoff-check-test:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	$(PYTHON) tests/handoff/rename_pin.py build/handoff/bc7e_tile/bc7e_tile.lef fb_done $(HANDOFF_BAD)/bc7e_tile.lef
+	if $(HANDOFF_CHECK) --name bc7e_tile --dir build/handoff/bc7e_tile --lef $(HANDOFF_BAD)/bc7e_tile.lef \
+	    --sample "$(TILE_HANDOFF_SAMPLE)" > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/check.log; echo "handoff-check-test: FAIL, the check passed a LEF with fb_done renamed"; exit 1; \
+	fi
+	cat $(HANDOFF_BAD)/check.log
+	grep -q "LEF pin fb_done_renamed has no Liberty pin" $(HANDOFF_BAD)/check.log
+	grep -q "Liberty pin fb_done has no LEF pin" $(HANDOFF_BAD)/check.log
+	grep -q "LEF pin fb_done_renamed: .* no GDS pin shape labelled fb_done_renamed" $(HANDOFF_BAD)/check.log
+	@echo "handoff-check-test: PASS, the check failed on the renamed pin"
 
 # Sign-off build, outside CI
 # Every level is rebuilt to GDS, the top on the routed tile's views, and signed off with the project's own

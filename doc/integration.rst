@@ -246,35 +246,46 @@ Chain continuity is all that was simulated. The project makes no test patterns.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/bc7e_tile`` and
-``build/handoff/bc7e_top``. The present views were written from run "tile 8" (``make tile-handoff``) and from
-run "top 11" after its slew round, by the commands of ``make top-handoff`` run alone. The target itself was not
-run on that database, because make would have rebuilt the top from synthesis (run record "Sign-off").
+``make handoff`` writes the views of both levels into ``build/handoff/bc7e_tile`` and ``build/handoff/bc7e_top``
+from the routed databases and the sign-off run of each level, and ``make handoff-check`` reads them back. The
+targets build no flow stage: every input must exist, and ``scripts/handoff/same_run.py`` stops the hand-off when
+the sign-off run judged another database or other constraints than those present. The present views come from
+run "tile 8" and run "top 11" after its slew round (run record "Hand-off").
 
-=============================  ================================================================================
-View                           Contents
-=============================  ================================================================================
-``NAME.gds``                   layout, the top's with the tile's inside and an empty cell for the SRAM
-``NAME.lef``                   abstract with pins and supply pins, every used layer obstructed
-``NAME_slow.lib``              timing model at SS, 0.63 V, 100 C
-``NAME_typical.lib``           timing model at TT, 0.70 V, 25 C
-``NAME_fast.lib``              timing model at FF, 0.77 V, 0 C
-``NAME.v``                     routed netlist, the top's with ``bc7e_tile`` and ``fakeram_256x128`` as instances
-``NAME.spef``                  the flow's own extraction, one set of RC rules for every corner
-``NAME.sdc``                   the flow's constraints, with the test controls free
-=============================  ================================================================================
+================================  ==============================================================================
+View                              Contents
+================================  ==============================================================================
+``NAME.gds``                      layout, the top's with the tile's inside and an empty cell for the SRAM
+``NAME.lef``                      abstract with pins and supply pins, every used layer obstructed
+``NAME_CORNER.lib``               timing model at ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C)
+                                  and ``fast`` (FF, 0.77 V, 0 C), with ``VDD`` and ``VSS`` as ``pg_pin``
+``NAME.v``                        routed netlist, the top's with ``bc7e_tile`` and ``fakeram_256x128`` as instances
+``NAME_CORNER.spef``              sign-off's own extraction for that corner
+``NAME_MODE_CORNER.sdc``          the constraints of mode ``func`` or ``shift`` as sign-off read them at that corner
+``NAME_fanout.rpt``               feeder bus and steering fanout
+``bc7e_tile_stage_balance.rpt``   refit stage balance, for the tile only
+``README``                        the files with their sizes and SHA-256, the corners and the estimates
+================================  ==============================================================================
 
-Each Liberty model is written in a session of its own corner, from the routed database and its SPEF, with the
-clock source latency set to zero. The tile's models take an ideal slew at the tile's clock pin.
+Each Liberty model is written in an OpenROAD session of its own corner, from the routed database, sign-off's
+extraction and the flow's constraints without ``set_driving_cell``, with the clock source latency set to zero.
+The tile's models take the clock slew that the top delivers at ``core_clk`` at each corner, and the fast models
+of both levels carry early clock-to-output arcs, because that corner binds hold. Use the fast model for hold and
+the slow model for setup. The top's models are written with the tile views that its sign-off read
+(``build/bc7e_top/tile_views``).
 
-The hand-off SDC is the constraints of the flow, in which ``scan_en`` and ``test_mode`` are left free and have no
-setup check. The constraints by mode that sign-off applies are ``constraints/bc7e_top_func.sdc`` and
-``constraints/bc7e_top_shift.sdc``. Use those to time the block in each mode. They reference the port budgets to
-the register nearest the mean clock arrival through a procedure of the sign-off command's SDC library, which the
-hand-off SDC has already resolved to a register pin.
+ASAP7 has one set of RC rules, so the three SPEF files of a level hold the same parasitics.
 
-The SPEF is not the extraction that sign-off used, which the sign-off command makes for each corner itself.
-Extract again if you need sign-off parasitics.
+The SDC files are ``constraints/NAME_func.sdc`` and ``constraints/NAME_shift.sdc`` as the sign-off command read
+them, written out by its timer. The port budgets there count from the register nearest the mean clock arrival,
+and that register differs between corners, so each corner has a file of its own. Use the file of the corner
+that you time. The clocks are propagated in these files.
+
+The tile's Liberty models are written from sign-off's extraction, and the tile views that the top's flow and
+sign-off read are written from the flow's. The two differ by the clock tree delay inside the tile: at FF the
+hand-off model's hold requirement at the tile inputs is 5.6 ps higher and its setup requirement 5.7 ps lower, at
+SS its clock-to-output arcs are 10.3 ps later (run record "Hand-off"). The top's timing of record rests on the
+flow's views.
 
 SRAM assumptions
 ================
@@ -317,5 +328,6 @@ Known limits and open items
   top it traced each tile to its pins only.
 - ``make signoff`` from a clean checkout has rebuilt the tile exactly and the top through its ECO round's
   repair, but has not been seen to run through the top's second route, slew round and sign-off (run record
-  "Rebuild from a clean checkout"). ``make top-handoff`` as a target has not been run on the top of record.
-- The hand-off SPEF is the flow's extraction, not sign-off's.
+  "Rebuild from a clean checkout").
+- The top was timed at sign-off with tile views written from the flow's extraction, which reads the tile's
+  hold requirement at FF 5.6 ps lower than sign-off's extraction does (see `Hand-off views`_).

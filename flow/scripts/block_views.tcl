@@ -60,6 +60,58 @@ if { [info exists ::env(VIEW_EARLY_ARCS)] && $::env(VIEW_EARLY_ARCS) } {
   source [file join [file dirname [info script]] early_arcs.tcl]
   early_arcs_write $::env(VIEW_DIR)/${name}_$corner.lib
 }
+
+# Declare the supply pins as pg_pin
+# write_timing_model gives VDD and VSS as signal inputs, which the LEF's INOUT supply pins do not match. Only the
+# hand-off views take this (VIEW_SUPPLY_PINS=1), so that the top's flow keeps reading the views it was built on.
+if { [info exists ::env(VIEW_SUPPLY_PINS)] && $::env(VIEW_SUPPLY_PINS) } {
+  set supplies [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    switch [$bterm getSigType] {
+      POWER { dict set supplies [$bterm getName] primary_power }
+      GROUND { dict set supplies [$bterm getName] primary_ground }
+    }
+  }
+  set lib_file $::env(VIEW_DIR)/${name}_$corner.lib
+  set stream [open $lib_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set written {}
+  set supply ""
+  set replaced 0
+  set mapped 0
+  foreach line $lines {
+    if { $supply ne "" } {
+      # Drop the old pin body, which must hold only its direction and capacitance
+      if { [regexp {^\s*\}\s*$} $line] } {
+        lappend written "$indent  pg_type : [dict get $supplies $supply];" "$indent  voltage_name : \"$supply\";" $line
+        set supply ""
+        incr replaced
+      } elseif { ![regexp {^\s*(direction|capacitance)\s*:} $line] } {
+        error "block_views: unexpected line in supply pin $supply: $line"
+      }
+    } elseif { [regexp {^(\s*)pin\("([^"]+)"\)\s*\{\s*$} $line -> indent pin] && [dict exists $supplies $pin] } {
+      set supply $pin
+      lappend written "${indent}pg_pin(\"$pin\") \{"
+    } elseif { [regexp {^(\s*)nom_voltage\s*:\s*([0-9.]+)\s*;} $line -> indent voltage] } {
+      lappend written $line
+      set mapped 1
+      dict for {net type} $supplies {
+        lappend written "${indent}voltage_map($net, [expr { $type eq "primary_power" ? $voltage : 0 }]);"
+      }
+    } else {
+      lappend written $line
+    }
+  }
+  if { !$mapped || $replaced != [dict size $supplies] } {
+    error "block_views: $replaced of [dict size $supplies] supply pins and [expr { $mapped ? "a" : "no" }] nom_voltage found in $lib_file"
+  }
+  set stream [open $lib_file w]
+  puts -nonewline $stream [join $written "\n"]
+  close $stream
+  puts "block_views: [join [dict keys $supplies] {, }] declared as pg_pin in $lib_file"
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
