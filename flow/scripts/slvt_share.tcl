@@ -52,7 +52,7 @@ foreach flavour {LVT RVT SLVT SRAM} {
 }
 puts [format "slvt_share: %d cells, SLVT %.1f%% against a limit of %s%%" $total $share $::env(SLVT_LIMIT_PCT)]
 if { $share > $::env(SLVT_LIMIT_PCT) } {
-  puts "slvt_share: FAIL"
+  puts [format "slvt_share: FAIL, SLVT %.1f%% is over the limit of %s%%" $share $::env(SLVT_LIMIT_PCT)]
   exit 1
 }
 puts "slvt_share: PASS"

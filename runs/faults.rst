@@ -1,0 +1,161 @@
+==========================================
+Planted faults of the project's own checks
+==========================================
+
+Each of the project's own layout and netlist checks was run twice on the routed results of run "tile 8" and
+of run "top 11" after its slew round: once as built, and once on a copy of the build into which one fault
+was planted. The faults are the ``[[fault]]`` entries of ``signoff/bc7e_tile.toml`` and
+``signoff/bc7e_top.toml``. Each names the generator that plants it (``tests/faults``, with the SDC lines of
+``tests/cases/tile_clock_late.sdc``), the command of the check as ``make`` runs it, and the text that the
+check prints when it catches the fault. They carry ``release = true``, so ``signoff run --release`` plants them
+in its own copy of the project and needs the check to pass without the fault and fail with it.
+
+Earlier records
+---------------
+
+``runs/tile_place_1.rst`` states that the floorplan check failed on a routing layer of M7 and on a clock pin
+moved to the west edge, and the SLVT count on a limit of 20%, and keeps no output of those runs. The routed-wire
+check failed on run "top 7" (254 signal shapes over the tiles) and flat timing missed hold on runs "top 8",
+"top 9" and "top 11" (``runs/signoff.rst``), on real databases whose faults were then fixed, so none of them
+can be repeated. No record showed a failure of the fanout, stage-balance, scan shift or four-state reset
+checks.
+
+Runs
+----
+
+Every command ran by hand as sign-off runs it (``bash -eo pipefail`` from the project's root) on cores 5 and
+6. The good runs read the unchanged results, the bad runs a fresh copy of the project and its build after the
+fault's ``build`` line. Times are the command's own, without the build line, which took under 10 s each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Planted fault
+     - Bad input
+     - Good input
+     - Time, good / bad (s)
+   * - Floorplan
+     - tile
+     - port ``rs_valid`` moved to the north edge
+     - fails
+     - passes
+     - 18 / 33
+   * - Fanout
+     - tile
+     - 30 NAND2 loads added to a palette steering register (47 in all)
+     - fails
+     - passes
+     - 2 / 5
+   * - Stage balance
+     - tile
+     - late derate of 1.20 in place of 1.05 in a copy of the tile's ``func`` SDC
+     - fails
+     - passes
+     - 161 / 275
+   * - SLVT share
+     - tile
+     - 15,892 LVT and RVT cells swapped to their SLVT twins, 40.0% of cells
+     - fails
+     - passes
+     - 4 / 7
+   * - Scan shift
+     - tile
+     - scan input of flop 2,167 of chain 0 tied to 0 in a copy of the netlist
+     - fails
+     - passes
+     - 643 / 539
+   * - Four-state reset
+     - tile
+     - reset input of the gate in front of the ``rs_valid`` register tied high
+     - fails
+     - passes
+     - 37 / 44
+   * - Routed wires
+     - top
+     - 10 um special wire on M4 over ``u_tile2``
+     - fails
+     - passes
+     - 47 / 75
+   * - Flat timing
+     - top
+     - buffer of ``u_tile0``'s clock derated 8 times on clock paths, ``func`` at SS
+     - fails
+     - passes
+     - 628 / 520
+
+Some runs shared the two cores with another: the bad floorplan, fanout and SLVT runs with the good
+stage-balance run, and the good scan shift run with the bad stage-balance and four-state runs (its Verilator
+translation took 271 s, against 107 s for the bad scan shift run alone). The largest process was the flat
+timing session at 6.8 GB.
+
+What the checks printed on the bad inputs:
+
+.. code-block:: text
+
+   check_floorplan: pin_side       FAIL  408 signal pins, 1 off the south edge rs_valid
+   fanout: FAIL, 1 of 635 registers drive more than 24 loads, worst 47 (u_sequencer/palette_source[0]$_DFF_P_)
+   stage_balance: stage  1   950 registers    962.9 ps  102.5%  slack  -113.6 ps  MISS
+   stage_balance: FAIL, 6 of 10 stages outside 516.9 to 892.8 ps (stage 1, 2, 3, 4, 5, 8)
+   slvt_share: FAIL, SLVT 40.0% is over the limit of 32%
+   scan_shift: FAIL chain 0: scan_out[0] never repeats scan_in[0] at lags 0 to 5432 (last 512 bits: 512 ones, 0 unknown), expected 4333 flops
+   scan_shift: chain 1: 4333 flops inverting, as expected
+   reset_x: FAIL rs_valid is x in core_clk cycle 16, after its reset was released
+   routed_layout: FAIL, 1 signal shapes below M6 over tiles, such as net14140 on M4 over u_tile2
+   flat_timing: hold WNS -144.9 ps, TNS -29657.2 ps, 261 endpoints failing
+   FAIL: func slow misses timing
+
+The late clock put the mean arrival at the registers of ``u_tile0`` at 812.5 ps, against 598.5 to 626.8 ps at
+the other tiles, and the hold misses are the paths into ``u_tile0`` (-144.9 ps there, 67.3 ps or more at the
+other tiles).
+
+On the unchanged results each printed its pass line, for example ``stage_balance: PASS, every stage between
+516.9 and 892.8 ps``, ``SCAN SHIFT PASS (0 of 2 chains fail)`` and ``flat_timing: PASS`` (setup 9.9 ps, hold
+16.5 ps).
+
+Choices and limits
+------------------
+
+The stage-balance figure is the data path delay of each stage, so a changed period does not move it, and the
+script stops on any ``core_clk`` period but 939.8 ps before it measures anything. The fault therefore raises
+the late derate of the copied SDC, which lengthens every stage by the same factor.
+
+The SLVT share line used to print only ``slvt_share: FAIL``. It now gives the share and the limit, so that a
+fault's text can tell this miss from a file that cannot be read.
+
+Flat timing in a fault reads the flow's SPEF of each level and times ``func`` at SS only. A copy of the project
+holds only the report of a sign-off run, not its extraction, and one session takes about 10 minutes and 6.8 GB.
+On the unchanged results it gives the same worst setup and hold slack at SS (9.9 ps and 16.5 ps) as
+``make flat-timing`` on sign-off's extraction of the same results (``runs/signoff.rst``, run "top 11" after its
+slew round).
+
+The four-state simulation judges only the tile's two control outputs, ``fb_done`` and ``rs_valid``, over 64
+cycles with idle inputs. The planted cut is at the register of ``rs_valid``, whose next state holds its own
+unknown value. A cut reset deeper in the tile is caught only if its unknown reaches one of those outputs in
+that time, and no such fault was tried.
+
+Sign-off's faults check
+-----------------------
+
+``signoff run --release`` refuses ``--only``, so the six tile faults went through the faults check in a copy
+of ``signoff/bc7e_tile.toml`` without its ``release = true`` lines, with ``--only faults -j 2`` on cores 5 and
+6 (1,352 s). The check ran each command on a clean copy of the project and on a copy with the fault planted:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 1352 s
+           pass steering_overload: the command exited with 1 and printed 'registers drive more than 24 loads'
+           pass port_off_edge: the command exited with 2 and printed '1 off the south edge rs_valid'
+           pass slvt_over_limit: the command exited with 1 and printed 'SLVT 40.0% is over the limit of 32%'
+           pass refit_stage_slow: the command exited with 1 and printed 'of 10 stages outside 516.9 to 892.8 ps'
+           pass reset_cut: the command exited with 1 and printed 'FAIL rs_valid is x in core_clk cycle 16'
+           pass scan_link_broken: the command exited with 1 and printed 'FAIL chain 0: scan_out[0] never repeats scan_in[0]'
+
+Not run
+-------
+
+The two top faults were not run through sign-off's faults check. Their commands ran only by hand, as above. Flat timing of the fault ran
+in ``func`` at SS alone, not in ``shift`` or at FF. The top's floorplan check (``check_floorplan_top.py``) and
+the top's branch of the fanout report have no fault of their own and have not been seen to fail. The SLVT
+script is the same at both levels.

@@ -138,7 +138,8 @@ result.
 | `rtl/` | SystemVerilog of both levels, one module a file, with the shared package `bc7e_pkg` |
 | `tb/` | the top-level testbench and the SRAM simulation model |
 | `model/` | the bit-exact reference model, a BC7 decoder, the vector generator and its self-test |
-| `tests/cases/` | generated test vectors |
+| `tests/cases/` | generated test vectors, and the SDC lines of a planted flat-timing fault |
+| `tests/faults/` | generators that plant a fault in a copy of the build for each of the project's own layout and netlist checks (`[[fault]]` entries in `signoff/`, record in `runs/faults.rst`) |
 | `constraints/` | SDC of both levels for the modes `func` and `shift` |
 | `flow/` | ORFS configurations and Tcl hooks of both levels, and shared flow scripts |
 | `scripts/` | the project's own checks and reports: floorplan, fanout, stage balance, routed wires, flat timing, scan shift and four-state simulation |
