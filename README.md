@@ -112,15 +112,18 @@ streams it passed in 25.6 minutes in a clean clone here (`runs/ci.rst`). `.ci/ru
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make coverage`, `make mutants` | the coverage and mutant checks on the top bench |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow stages in `build/bc7e_tile` |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages in `build/bc7e_top`; synthesis and placement take the placed tile's views, the later stages those of `TILE_VIEW_STAGE` (`final` takes the routed tile's) |
-| `make top-eco` | the routed top's ECO, one round (`TOP_ECO_ROUNDS`): sign-off's SS and FF extraction, clock drivers made stronger where their nets are slow, slew, setup and hold repair, routing of the changed nets, and the final stage again |
-| `make top-reroute`, `make top-final-eco` | the ECO's placement routed again from the start in `build/bc7e_top_final`, then a round that repairs slew alone; sign-off, the reports and the hand-off read that folder |
+| `make top-place`, `top-cts`, `top-grt`, `top-route` | top flow stages in `build/bc7e_top`; synthesis and placement take the placed tile's views, the later stages those of `TILE_VIEW_STAGE` (`final` takes the routed tile's); `make top-final` finishes the first route for a look, and `make signoff` does not call it |
+| `make top-eco` | the routed top's ECO: sign-off's SS and FF extraction of the first route, clock drivers made stronger where their nets are slow, slew, setup and hold repair and legalization; it writes the placement as `5_4_eco.odb` and routes nothing |
+| `make top-reroute`, `make top-final-eco` | the ECO's placement routed once from the start in `build/bc7e_top_final`, then a round on sign-off's extraction that repairs slew alone and routes only what it changed, and the final stage; sign-off, the reports and the hand-off read that folder |
 | `make top-clock-fit` | clock arrivals of the routed top from sign-off's extraction against the placement estimate (`scripts/reports/clock_arrivals.tcl`, `clock_fit.py`) |
 | `make tile-checks`, `top-checks` | floorplan, scan and SLVT checks on the placed levels |
 | `make reports` | fanout, refit stage-balance, SLVT, floorplan and routed-wire reports on the routed levels |
 | `make flat-timing` | flat timing of the routed top with every tile flat, at SS and FF in both modes, on sign-off's extraction of each level |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | rebuilds both levels to GDS and runs `signoff`, the reports and flat timing; the top is placed while the tile is routed; hours, outside CI |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, sign-off's SPEF for each corner, SDC for `func` and `shift` at each corner, the fanout and stage-balance reports and a README for each level in `build/handoff`, from the existing databases and sign-off runs; builds no flow stage |
+| `make handoff-check` | reads the hand-off views back: LEF and Liberty in OpenROAD through a one-instance wrapper, GDS in KLayout |
+| `make handoff-check-test` | runs the same check on a tile LEF with one pin renamed, which must fail |
+| `make signoff` | rebuilds both levels to GDS and runs `signoff --record` at both levels with the project's scripts (reports, flat timing, four-state reset and scan shift); the top is placed while the tile is routed, and laid out while the tile is signed off; hours, outside CI |
+| `scripts/stage_report.py build` | the start, end and elapsed time of each stage of `make signoff` (`build/stage_times.tsv`) and of each flow step |
 
 The sign-off command `signoff` is a tool that the project needs and does not contain. Only its
 `SIGNOFF PASS` counts as signed off.
@@ -129,7 +132,10 @@ The sign-off command `signoff` is a tool that the project needs and does not con
 The flow redoes a stage when a source is newer than its result. Each top-level `make` first gives every source
 whose content is unchanged the date that it had at the last call (`scripts/keep_dates.py`, which records them
 in `build/source_dates.json`), so a checkout or an undone edit redoes no stage. To redo a stage, delete its
-result.
+result. A level's whole sign-off run is made again only when it did not end in `SIGNOFF PASS` or the content of
+one of its inputs changed (`scripts/signoff_stamp.py`), so `make signoff`, stopped at any point, goes on from
+the last stage that ended. The top's sign-off runs under `scripts/oom_guard.py`, which makes the kernel stop
+the run's helpers before the sign-off process itself when memory runs out.
 
 ## Layout of the repository
 
