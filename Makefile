@@ -11,7 +11,7 @@ ifeq ($(MAKELEVEL),0)
 $(info $(shell $(PYTHON) $(ROOT)/scripts/keep_dates.py $(ROOT)))
 endif
 
-.PHONY: all model vectors bench mutants coverage ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
+.PHONY: all model vectors bench mutants coverage equivalence ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x reports tile-reports top-reports flat-timing handoff signoff signoff-tile signoff-top clean
 
 all: ci
 
@@ -36,6 +36,17 @@ mutants:
 
 coverage:
 	signoff run signoff/bc7e_top.toml --only coverage --out $(SIGNOFF_OUT)/coverage_top
+
+# Equivalence proofs of mutant survivors (tests/equivalence/README.rst)
+EQUIVALENCE_MUTANTS ?= tile-23 top-18
+EQUIVALENCE_CPUS ?= 0-14
+equivalence:
+	mkdir -p build/equivalence
+	for mutant in $(EQUIVALENCE_MUTANTS); do \
+	    MUTANT=$$mutant taskset -c $(EQUIVALENCE_CPUS) yosys -m slang -q -l build/equivalence/$$mutant.log \
+	        -c tests/equivalence/equivalence.tcl \
+	        || { echo "EQUIVALENCE FAIL $$mutant: see build/equivalence/$$mutant.log"; exit 1; }; \
+	done
 
 include flow/bc7e_tile/Makefile.inc
 include flow/bc7e_top/Makefile.inc

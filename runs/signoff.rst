@@ -587,3 +587,84 @@ its slew round, tile 8), each with ``--only``, so their verdicts are ``SIGNOFF P
 In each top mutant run the kernel stopped one proof session for lack of memory (Yosys at 17 to 18 GB, beside
 the detailed routing of ``make signoff``), so the survivors were not tried for equivalence and count as
 survivors. The top runs took 1,349 s and 1,221 s, the tile runs 2,479 s and 1,252 s.
+
+Survivors of the function checks of ``042417f``
+-----------------------------------------------
+
+The mutant runs of the function checks of ``042417f`` left six survivors at each level. The replays in the
+two survivor sections above found none of them at any port in any cycle of the bench's runs (they were not
+repeated here), and the RTL gives a reason why no input sequence can show one, so none of them has a new
+test. Two are now proved equivalent at their level's ports with Yosys (``make equivalence``, described in
+``tests/equivalence/README.rst``), and the other ten stay listed with their reasons.
+
+=======  =====  ===============================================================  ==========  =======================================
+Number   Level  Change                                                           Handled     Evidence
+=======  =====  ===============================================================  ==========  =======================================
+9        top    ``result_valid_q`` stuck at 0 in the collector's idle flag       listed      reason below
+16       top    ``scan_en`` inverted at SE of a palette clock gate in tile 5     listed      reason below
+18       top    ``read_side_q`` of the input buffer loads without a read         proved      ``top-18``: 8,611 pairs, 7 cycles, 101 s
+90       top    ``stage2_valid`` of tile 4's first-pass endpoints inverted       listed      reason below
+102      top    ``best_found`` stuck at 0 in its own hold term in tile 5         listed      reason below
+108      top    ``stage1_valid`` of tile 7's refit stuck at 1                    listed      reason below
+0        tile   bit 1 of the last ``lead`` constant of the refit inverted        listed      reason below
+16       tile   clock pin of buffer 0's low-texel clock gate inverted            listed      reason below
+23       tile   refit ``stage6_low`` of channel 2, endpoint 1, takes 1 more      proved      ``tile-23``: 10,925 pairs, 7 cycles, 93 s
+94       tile   ``stage6_valid`` of the refit stuck at 1                         listed      reason below
+97       tile   ``refit_valid`` stuck at 1 at the candidate store                listed      reason below
+105      tile   ``stage5_valid`` of the refit stuck at 1                         listed      reason below
+=======  =====  ===============================================================  ==========  =======================================
+
+Each proof reads the level's RTL twice, once with the change applied to a copy in ``build/equivalence/``,
+pairs every net by name except those the change makes differ, and proves every pair and every output with
+``equiv_simple`` and ``equiv_induct`` over a window of 7 cycles (the step). A bounded SymbiYosys run checks
+the first 8 cycles from a common zero start (the base), so the two together hold for every cycle. The top's
+proof cuts the tiles and SRAMs, so it holds for anything that they return, and holds ``scan_en`` low as in
+functional mode. The tile's proof leaves the refit's stage-7 window unpaired. Enumerating all 256 table
+entries against every 19-bit scaled numerator finds one pair (address 128, numerator 393,213) where the extra
+1 moves the window from 511 to 512, and both give an endpoint of 255, as the tile 8 section's rounding
+argument says. ``tile-check``, which adds 2^26 instead, fails the same flow (364 s, 8 pairs left unproven, and
+the first-cycle check fails in cycle 2), and so shows that the flow can fail. A first version checked the
+first cycles with Yosys's own ``sat``, which took 9.4 GB on the tile, more than a job may take beside the
+layout runs on this machine. SymbiYosys does the same check in 0.2 GB.
+
+The proofs' limits leave the other ten:
+
+- 9 (top): while a result sits in ``result_valid_q``, its slot has been allocated and not yet drained, so
+  ``alloc_pointer`` differs from ``drain_pointer`` in that cycle, and ``pointers_equal_q`` holds ``STATUS.IDLE``
+  low at the same edge at which the mutant's collector flag could rise. This rests on the tiles returning
+  only tags that the feeder gave them, which the top's proof cannot see with the tiles cut, so it was not tried.
+- 16 (tile): the mutation inverts a clock pin, and the proof flow clocks every flop in every cycle, so it
+  cannot judge it. The reason given in the tile 8 section stands.
+- 16, 90 and 108 (top), 94, 97 and 105 (tile): each rests on the tile's fixed schedule. A single lane runs
+  the windows of two candidates as first pass, first pass, second pass, second pass, 16 cycles each, so the
+  palette inputs, the endpoint outputs and the refit outputs hold one candidate's values for as long as any
+  register reads them. A window of 7 cycles does not reach back to the sequencer state that sets this, so no
+  proof was tried.
+- 102 (top): zero enables encode as both set (interface guide, section "Mode enables"), so the enabled
+  candidates of a block are 0 to 11, 0 to 7 or 8 to 11, one run each, and ``best_found`` differs only after
+  the last enabled candidate. The proof would need the order of the candidates from the sequencer, so it was
+  not tried.
+- 0 (tile): the mutation changes ``lead`` only for determinants 0 to 3 (0 and 1 give 2 instead of 0, 2 and 3
+  give 3 instead of 1). The determinant is 0 or at least 1,215 for any sums that the accumulators can form,
+  and at 0 the plane is singular and the first-pass codes are kept. The proof would have to follow the sums
+  back through the lanes and accumulators, so it was not tried.
+
+Survivor 98 of the top, which the backpressure run was written for, was replayed on the check's own mutated
+model (``+signoff_mutant=98``) with this bench: ``test=backpressure`` ends with ``BENCH FAIL``, with 7 of its
+15 trials reporting two blocks that finished together and left 2 cycles apart ("6 pairs back to back, 9
+apart"). The same build without a mutant (``+signoff_mutant=150``) passes the run with "13 pairs back to
+back, 2 apart". The check's own table names the same run as the one that caught it.
+
+With ``make equivalence`` added and no change to the RTL, bench or vectors, the checks that read the bench
+were run again in a clean clone with ``--only``, so each verdict is ``SIGNOFF PARTIAL``. ``lock`` found no
+lock folder beside the clone and had nothing to compare.
+
+.. code-block:: text
+
+   Level      --only                Result
+   bc7e_top   lock,design,bench     design and bench pass, bench 16 of 16 items, 12 runs in 14.4 s of simulation
+   bc7e_tile  lock,design,bench     design and bench pass, bench 15 of 15 items, 12 runs in 14.0 s of simulation
+   bc7e_top   coverage              pass, 100% of lines and 99.7% of branches
+
+The mutant check, ``gatesim`` and the layout checks were not run again, because nothing that they read has
+changed.

@@ -50,8 +50,8 @@ and their settings are committed but off.
 | Throughput, `cycles_per_block * LANES` | at most 48 | 48 (48 cycles per block, `LANES` 1) | bench `test=workload` |
 | Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 11 and tile 8, function checks of `042417f` |
 | Coverage, lines and branches | at least 90% | passes at both levels | tile 8 and top 11 sign-off runs |
-| Mutants caught, tile | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst` | tile 8, function checks of `042417f` |
-| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst` | top 11, function checks of `042417f` |
+| Mutants caught, tile | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst`, of which 23 is proved equivalent | tile 8, function checks of `042417f`; `make equivalence` |
+| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst`, of which 18 is proved equivalent | top 11, function checks of `042417f`; `make equivalence` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile 8 |
 | Tile setup and hold at SS, TT and FF, routed | no violation | met, 20.3 ps setup, 8.2 ps hold | tile 8 |
 | Tile cells | at most 72,000 (1.5 x 48,000) | passes (73,582 synthesized; sign-off's count is under the limit) | tile 8 |
@@ -84,8 +84,9 @@ Open items stand in the run records; `signoff/pending` is empty. Still open:
   incremental detailed route takes about two hours, and `make top-reroute` throws its wires away.
 - The top's tree is balanced at SS alone and carries about 9,000 hold buffers (`runs/top_route_6.rst`).
 - Flat hold at FF is +1.9 ps, where the view-based run reads +7.2 ps, so the tiles' inputs have little margin.
-- Twelve surviving mutants, six at each level, have no test; `runs/signoff.rst` gives for each the reason
-  why no port shows it, from the RTL and from traces, not from a proof.
+- Twelve mutants, six at each level, survive with no test. Two of them (tile 23, top 18) are proved
+  equivalent at their level's ports by `make equivalence` (`tests/equivalence/README.rst`). For the other ten,
+  `runs/signoff.rst` gives the reason why no port shows them, from the RTL and from traces, not from a proof.
 - On a 47 GB machine a whole top sign-off run needs `-j 2` and nothing heavy beside it, and even then the
   kernel stopped one mutant proof (`runs/signoff.rst`).
 
@@ -111,6 +112,7 @@ streams it passed in 25.6 minutes in a clean clone here (`runs/ci.rst`). `.ci/ru
 | `make vectors` | writes `tests/cases/*.hex` from `model/gen_vectors.py` |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make coverage`, `make mutants` | the coverage and mutant checks on the top bench |
+| `make equivalence` | Yosys proofs that surviving mutants change no port (`tests/equivalence/README.rst`), outside CI |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow stages in `build/bc7e_tile` |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages in `build/bc7e_top`; synthesis and placement take the placed tile's views, the later stages those of `TILE_VIEW_STAGE` (`final` takes the routed tile's) |
 | `make top-eco` | the routed top's ECO, one round (`TOP_ECO_ROUNDS`): sign-off's SS and FF extraction, clock drivers made stronger where their nets are slow, slew, setup and hold repair, routing of the changed nets, and the final stage again |
