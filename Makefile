@@ -235,7 +235,11 @@ tile-scripts: tile-reports reset-x-tile scan-shift-tile
 top-layout:
 	$(MAKE) TILE_VIEW_STAGE=final top-final-eco top-feed-points
 
-signoff-top: signoff-tile top-layout
+# The top's levels check reads the tile's run, so the top's sign-off needs a stamped tile run of the same
+# inputs; it does not make the tile's target again, which would rerun the tile's scripts.
+signoff-top: top-layout
+	$(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_tile || \
+	  { echo "signoff-top: no stamped SIGNOFF PASS of the tile for these inputs (make signoff-tile)"; exit 1; }
 	if ! $(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_top; then \
 	  $(STAGE) signoff-top $(PYTHON) scripts/oom_guard.py signoff run signoff/bc7e_top.toml -j $(SIGNOFF_TOP_JOBS) --record; \
 	  $(PYTHON) scripts/signoff_stamp.py write $(SIGNOFF_OUT)/bc7e_top; \
