@@ -58,3 +58,16 @@ A second ``.ci/run``, on commit ``41874fc`` with the mutants started at once bes
 coverage, ran on a quiet machine and passed in 1,537 s (25.6 minutes). The mutant check set that time (1,534 s,
 with both proof sessions completed), the layout stream ended after 21.5 minutes and the function stream after
 2.3. Memory in use peaked at 39.9 GB.
+
+CI on the committed state
+-------------------------
+
+The CI run on commit ``52686a8`` passed in 1,482 s (24.7 minutes), against the aim of 20.
+
+Commit ``5047598`` then made one attempt at the mutant check's time that keeps every check: the mutant runs and
+the survivors' proofs take all seven cores of the function stream (``MUTANT_JOBS = 7`` in ``make ci``, 5 before).
+It can shorten only the part after the two proof sessions of the whole top, which take about 14 of the check's
+25 minutes whatever ``-j`` is. No ``.ci/run`` was made on it here: a whole run needs about 40 GB, and the machine
+was running the clean rebuild of ``runs/rebuild.rst`` (21 to 25 GB in each detailed route). The next CI run on a
+commit that holds it gives its figure. Until then CI stays over its aim of 20 minutes, set by the mutant check's proof
+sessions.

@@ -70,3 +70,26 @@ At SS the views keep the late arcs, and hold out of the tiles reads better view-
 mechanism (+22.0 against +16.5 ps on run top 11, before the new edge, which widens the gap by about 6 ps). No
 Liberty arc can carry both an early and a late value, and sign-off reads one view per corner. The new views were
 not read by a whole sign-off run in this record; the run of record does that.
+
+On a top built on the new views
+-------------------------------
+
+Run "top 15", the clean rebuild of commit ``b7c87ec`` (``runs/rebuild.rst``), built the top's tree and repairs on
+the new views. On its routed database before the slew round, with sign-off's extraction of both levels, flat
+timing (``scripts/flat_timing/run.tcl``) and the same database with the tiles as their views
+(``scripts/reports/boundary_views.tcl``, on the effective SDC that sign-off wrote for ``func`` at each corner)
+read, in ps:
+
+.. code-block:: text
+
+                            flat    views
+   FF hold into the tiles   +20.6   +18.6
+   FF hold out of them      +13.8   +16.0
+   SS hold into the tiles   +67.3   +64.2
+   SS hold out of them      +37.2   +56.0
+   SS setup into the tiles   +4.6  +109.8
+
+At FF, where hold binds, the two agree within 2.2 ps on both sides of the boundary and keep positive hold. At
+SS the late arcs of the slow view still read hold out of the tiles 19 ps better than flat timing, as expected
+above, and setup into the tiles 105 ps better: flat timing finds its worst setup path of the whole top there
+(+4.6 ps), where the views see +109.8 ps. The cause of the setup gap was not examined; both pass.

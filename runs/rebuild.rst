@@ -2,61 +2,153 @@
 Rebuild from a clean checkout
 =============================
 
-``make signoff`` ran in a fresh clone of commit ``c477077`` on this machine, with an empty ``build/``, from
-04:32 UTC. Its first two steps build the tile to GDS while the top is placed on the placed tile's views, then
-sign the tile off while the top is laid out on the routed tile's views, repaired in its ECO round, routed again
-and repaired for slew. The run was stopped at 08:06 in the top's ECO round, so the top's second route, slew
-round and sign-off did not run (see below).
+``make signoff`` ran in a fresh clone of commit ``b7c87ec`` on this machine (15 cores, 47 GB), with an empty
+``build/``, from 12:50 UTC on 2026-12-25. In this record the rebuild's tile is run "tile 9" and its top run "top
+15". Every stage wrote its time to ``build/stage_times.tsv``; the tables below are ``scripts/stage_report.py``'s
+output on that file and on the flow's step logs, cut to what this record needs. Memory in use was sampled every
+30 s by a shell loop outside the project.
+
+Stages
+------
+
+.. code-block:: text
+
+   Stage                 Start (UTC)  End (UTC)  Minutes  Status
+   tile-place            12:50:09     13:02:34   12.4     ok     (synthesis, floorplan, placement)
+   top-synth             13:03:27     13:04:17    0.8     ok     (on the placed tile's views)
+   top-floorplan         13:04:17     13:05:28    1.2     ok
+   tile-cts              13:02:34     13:06:07    3.5     ok
+   top-place             13:05:28     13:10:41    5.2     ok
+   tile-grt              13:06:07     13:14:15    8.1     ok
+   tile-route            13:14:15     13:49:00   34.8     ok     (peak 21.9 GB)
+   tile-finish           13:49:00     13:53:53    4.9     ok
+   top-cts               13:56:44     14:03:44    7.0     ok     (on the routed tile's views)
+   top-grt               14:03:45     14:17:11   13.4     ok
+   signoff-tile          13:53:56     14:58:03   64.1     ok     SIGNOFF PASS bc7e_tile: 26 passed
+   tile-fanout           14:58:04     14:58:07    0.1     ok
+   tile-stage-balance    14:58:07     15:00:00    1.9     ok
+   reset-x-tile          15:00:00     15:00:18    0.3     ok
+   scan-shift-tile       15:00:18     15:06:41    6.4     ok
+   tile-slvt             15:06:41     15:06:43    0.0     ok
+   tile-floorplan-check  15:06:43     15:06:57    0.2     ok
+   top-route             14:17:11     15:21:46   64.6     ok     (first detailed route, peak 25.5 GB)
+   top-eco-extraction    15:21:47     15:23:34    1.8     ok     (sign-off's extraction of the first route)
+   top-eco               15:23:34     15:25:38    2.1     ok     (repair and legalization, no route)
+   top-unroute           15:25:39     15:25:59    0.3     ok
+   top-reroute-grt       15:25:59     15:29:53    3.9     ok
+   top-reroute-drt       15:29:53     16:48:50   79.0     ok     (the ECO's placement routed once)
+   top-slew-extraction   16:48:50     16:51:02    2.2     ok
+   top-slew-eco          16:51:02     (running at 18:30; the route of its 6 nets was in its second
+                                              whole-die iteration, 338 violations after the first)
+
+The tile-handoff rows that ``stage_times.tsv`` also holds (15:31 to 15:37) are ``make tile-handoff``, run by
+hand in the same clone after the tile's sign-off (``runs/release.rst``); ``make signoff`` does not call it.
 
 Tile
 ----
 
-The tile reached GDS in 63 minutes. Every result matches run "tile 8", the tile of record, built on
-2026-12-24 from the same files:
+The tile reached GDS in 63.7 minutes. Its whole sign-off run (``signoff run signoff/bc7e_tile.toml -j 3
+--record``, 64 minutes on cores 0 to 6 beside the top's layout) gave ``SIGNOFF PASS bc7e_tile: 26 passed``, with
+``lock``, ``frozen``, ``macros``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
+applicable (no ``../shared/lock`` in a clone; faults are planted only at a release). ``--record`` rewrote
+``runs/signoff.csv`` with the figures that it already held, so the file is unchanged: 73,582 synthesized cells,
+die 17,361 um2 (goal 17,361), 21.07 mW, worst setup +20.3 ps at SS, worst hold +8.2 ps at FF, 0 DRC and router
+violations, mutants 90% and 85% in control with six survivors (0, 16, 23, 94, 97, 105). These are the figures of
+run "tile 8".
 
-.. list-table::
-   :header-rows: 1
-
-   * - Result
-     - Against run tile 8
-   * - ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb``
-     - identical (SHA-1)
-   * - ``6_final.v``, ``6_final.def``, ``6_final.sdc``, ``route.guide``
-     - identical (SHA-1)
-   * - ``6_final.spef``
-     - identical but for the ``*DATE`` line
-   * - ``6_final.gds``
-     - same geometry in all 212 cells (KLayout ``LayoutDiff``); only the structures' time stamps differ
-   * - ``1_2_yosys.v``
-     - same but for the source paths in its attributes, which name the clone
-   * - ``5_1_grt.odb``
-     - 12 bytes longer; the route guides written from it are identical
-
-The tile's whole sign-off run (``signoff run signoff/bc7e_tile.toml -j 3``, 57 minutes beside the top's layout)
-gave ``SIGNOFF PASS bc7e_tile: 26 passed``, with the figures of run tile 8 (73,582 synthesized cells, 21.07 mW,
-eight mutant survivors). ``lock`` was not applicable in the clone.
+The project's scripts on the same databases (``make tile-scripts``, 9 minutes): fanout PASS (17 loads against
+24), stage balance PASS (every refit stage between 516.9 and 892.8 ps), four-state reset PASS (0 unknown
+samples), scan shift PASS (2 of 2 chains of 4,333 flops), SLVT share PASS, floorplan check PASS (408 signal pins
+on the south edge, 8,666 scan flops on the two chains).
 
 Top
 ---
 
-The top's synthesis, floorplan, placement, clock tree, global route and first detailed route match run "top
-11" (``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and ``5_route.odb`` identical by SHA-1; the last against
-run top 11's ``5_route_routed.odb``). The top was placed by 04:56, its first route ended at 06:57, and the
-flow wrote that route's GDS at 07:09.
+The top's tree and repairs, from the flow's logs and the ECO sessions of this run:
 
-Its ECO round (``make top-eco``) read sign-off's extraction of that route and repeated run top 11's round
-line for line as far as it went: the same slack before repair (setup +0.34 ps, hold -88.23 ps at SS), the same
-repair (2,196 cells added, 69 resized, with the same legalization moves) and the same violation counts in the
-first two iterations of its incremental detailed route (8,293 and 2,979). Run top 11's round then stalled at
-2,928 violations up to its 64th iteration (112 minutes for the whole round), and its wires are thrown away by
-``make top-reroute``, which routes the ECO's placement again from the start. With that route at its fifth
-iteration, 55 minutes into the round and beside other runs, it was stopped so that the CI could be timed on a
-quieter machine.
+.. code-block:: text
 
-Not shown by this run: that the second route, the slew round and the top's sign-off repeat run top 11's
-results from a clean checkout. The ECO round's detailed route is the slowest step of the rebuild and gives
-nothing that the later steps keep.
+   after the tree (4_1_cts.log)        5,196 endpoints below the hold margin, 9,234 hold buffers
+   at global route (5_1_grt.log)         623 endpoints, 636 hold buffers
+   first route, sign-off's extraction  setup +0.95 ps and hold -93.80 ps at SS (159 endpoints);
+                                       hold -51.16 ps at FF (241 endpoints)
+   ECO (repair, legalization)          2,641 cells added, 62 resized; on its own estimate setup +45.72 ps and
+                                       hold +23.21 ps at SS, hold +20.00 ps at FF
+   second route                        0 violations after 7 iterations (11,225 after the first)
+   sign-off's extraction of it         setup +16.98 ps, hold +11.50 ps at SS; hold +6.82 ps at FF; 0 hold misses
+   slew round                          3 cells added, 3 resized, 6 nets routed again
 
-The current ``flow/bc7e_top/config.mk`` is newer than run top 11's synthesis, and its content changed since
-(commit ``a56809d`` set it back to run top 11's settings and kept the later ones as settings that are off).
-This run built the top from the current file and matched run top 11 through the ECO's repair.
+Run "top 11" took 9,126 hold buffers after the tree, 641 at global route and 2,196 cells in its ECO. The RTL, the
+top's settings and the tile's databases are those of run top 11 and run tile 8; what differs is the tile views
+of commit ``7dca5de`` (the top's clock edge at the tile pins and, at FF, the early clock-to-output arcs;
+``runs/hold_views.rst``), which every stage from the tree on reads. Which of their changes moves each count was
+not examined. The setup slack of the second route at SS, +17.0 ps on sign-off's extraction, is 24 ps below run
+top 11's +41.3 ps.
+
+Where the run stood
+-------------------
+
+The slew round's detailed route of 6 changed nets first stopped in its first pass with DRT-1231 (a pin without
+an access point, ``u_collector/m_axis_tdata[126]$_DFFE_PP_/SE``, on a cell that the round did not touch), and
+``flow/scripts/eco.tcl`` took the wires of the 5 nets on that cell off and ran the router again. In that second
+try each iteration covered the whole die: the first pass took about 28 minutes and left 338 violations, and
+the second had covered 90% of the die with 258 violations after 23 minutes. STATE_AT_STOP
+The final stage, the GDS, the top's whole sign-off run and the top's scripts (reports, four-state reset, scan
+shift, flat timing) were therefore not reached, and there is no ``SIGNOFF`` verdict for the top of this run.
+
+What was measured on the routed top before the slew round (``5_route_rerouted.odb``, with sign-off's own
+extraction of it from ``top-slew-extraction`` and the effective SDC that the same run wrote), by the project's
+own scripts run by hand in the clone:
+
+.. code-block:: text
+
+   view-based (sign-off's extraction, ECO session)  SS setup +16.98 ps, SS hold +11.50 ps, FF hold +6.82 ps,
+                                                    0 hold misses; 6 pins over the 320 ps slew limit at SS,
+                                                    up to 364.9 ps, which the slew round repairs
+   hold buffers in the database                     12,487 instances named holdN (of 429,965 with fillers)
+
+   scripts/flat_timing/run.tcl, func, every tile flat, netlist written from that database:
+   Corner  Setup WNS  Hold WNS  In setup  In hold  Out setup  Out hold   Result
+   fast    201.8      6.8       280.0     20.6     328.5      13.8       PASS
+   slow      4.6      11.5        4.6     67.3     131.5      37.2       PASS
+
+   scripts/reports/boundary_views.tcl, the same database with the tiles as their views:
+   Corner  In setup  In hold  Out setup  Out hold
+   FF      358.2     18.6     335.1      16.0
+   SS      109.8     64.2     127.6      56.0
+
+Hold across the tile boundary now agrees between the two within 2.2 ps at FF (into the tiles +20.6 flat against
++18.6 with the views, out of them +13.8 against +16.0), and both keep positive hold: the change of
+``runs/hold_views.rst`` holds on a top built on the new views. Setup into the tiles at SS does not agree: flat
+timing reads +4.6 ps, the worst setup of the whole flat top, where the views read +109.8 ps on the same
+database. Both pass, but the view-based top overstates the setup margin at the tiles' inputs by about 105 ps at
+SS. The cause was not examined in this run.
+
+Time
+----
+
+The run's elapsed times, against the aim of six hours for the whole ``make signoff``:
+
+.. code-block:: text
+
+   tile to GDS                                   63.7 min   (12:50 to 13:54)
+   tile sign-off and scripts                     73 min     (13:54 to 15:07, beside the top's layout)
+   top from the tile's GDS to its second route  175 min     (13:54 to 16:49)
+   slew round                                   over 100 min (16:49 to past 18:30, not ended)
+   top's final stage, sign-off and scripts       not reached
+
+Three whole-die detailed routes carry the top's layout: the first route (64.6 min), whose only use is the
+extraction that the ECO repairs on, the route of the ECO's placement (79.0 min), and the slew round's route of 6
+nets (over 60 min, unfinished). The top's whole sign-off took 253 minutes at ``-j 2`` in run top 11; this commit
+runs it at ``-j 6`` with the layout-only scripts beside it, which has not been seen to run. Measured so, a whole
+``make signoff`` takes over seven hours on this machine, longer than a working session, and the clean rebuild
+cannot end in one. The largest cuts left: a slew repair in the ECO round itself, so that the route of its
+placement needs no slew round (the round changed 6 nets here and 8 in run top 11); and an ECO that repairs on
+an estimate close enough to sign-off's extraction to drop the first route, which needs the tree's clock wire
+estimate to match routed clock nets (``runs/top_route_6.rst``).
+
+Earlier rebuild
+---------------
+
+A rebuild of commit ``c477077`` matched runs tile 8 and top 11 by SHA-1 through the top's first route and its
+ECO repair, and was stopped in the ECO round's incremental route, which the flow no longer runs.

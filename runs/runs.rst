@@ -316,3 +316,25 @@ that the stage was not reached.
      - -
      - -
      - Top tree, sixth
+   * - tile 9
+     - tile
+     - as tile 8; clean rebuild of commit ``b7c87ec`` by ``make signoff``
+     - GDS; sign-off run and release run
+     - +20.3 (sign-off)
+     - 0
+     - met, +8.2 ps at FF (sign-off)
+     - 0
+     - 0
+     - 10,452
+     - Rebuild from a clean checkout; Release 1.0
+   * - top 15
+     - top
+     - as top 11; clean rebuild of commit ``b7c87ec`` on tile 9's views (the top's clock edge, early arcs at FF)
+     - ECO's placement routed again; slew round stopped in its detailed route
+     - +17.0 (sign-off's extraction, before the slew round)
+     - 0
+     - before the ECO -93.8 ps at SS (sign-off's extraction); after the second route +11.5 ps at SS, +6.8 ps at FF; 9,234 hold buffers after the tree, 12,487 in all
+     - 0
+     - 0 routing violations after the second route
+     - -
+     - Rebuild from a clean checkout

@@ -5,7 +5,9 @@
 
 Reads BUILD_DIR/stage_times.tsv (written by scripts/timed) and the flow's step logs, and prints one row a stage
 with its start, end, minutes and exit status, then the flow steps of each level with their elapsed times, and
-the time from the first start to the last end. A stage that was redone has a row for each run.
+the time from the first start to the last end. A stage that was redone has a row for each run. A row of under two
+seconds for a stage that already has a row is a later make step finding the stage done: such rows are counted,
+not listed.
 """
 import datetime
 import glob
@@ -57,9 +59,18 @@ def main():
         sys.exit(__doc__)
     build = sys.argv[1]
     stages = read_stages(os.path.join(build, "stage_times.tsv"))
+    seen, kept, folded = set(), [], 0
+    for stage in stages:
+        if stage[0] in seen and stage[3] < 2 and stage[4] == 0:
+            folded += 1
+            continue
+        seen.add(stage[0])
+        kept.append(stage)
     rows = [(name, start[11:19], end[11:19], f"{seconds / 60:.1f}", "ok" if status == 0 else f"exit {status}")
-            for name, start, end, seconds, status in stages]
+            for name, start, end, seconds, status in kept]
     print(table(("Stage", "Start (UTC)", "End (UTC)", "Minutes", "Status"), rows))
+    if folded:
+        print(f"\n{folded} rows of under two seconds for stages already listed (a later step finding them done) are not shown.")
     first = min(datetime.datetime.fromisoformat(stage[1].replace("Z", "+00:00")) for stage in stages)
     last = max(datetime.datetime.fromisoformat(stage[2].replace("Z", "+00:00")) for stage in stages)
     print(f"\nFirst start {first:%Y-%m-%d %H:%M}, last end {last:%Y-%m-%d %H:%M} UTC: "

@@ -15,35 +15,32 @@ mesh.
 
 ## Status
 
-Both levels are signed off. The figures below come from the flow of commit `1346032` (RTL of `aba7718`) and
-the project's scripts of commit `f931695`, and are recorded run by run in `runs/`. The bench gained checks in
-commits `a6151e5` and `042417f`, after the whole runs of record, to catch three surviving mutants (blocks of two
-tiles that finish together leave back to back, each block leaves one round of the tiles after the block eight
-places earlier, and refit endpoints just below a rounding step). The checks that read the bench (bench,
-coverage, gate-level bench and mutants) passed again on the same databases of both levels (`runs/signoff.rst`,
-last section).
+Not signed off as a whole. The design counts as signed off when one `make signoff` run from a clean checkout
+gives `SIGNOFF PASS` at both levels and the project's scripts pass on the same databases. The latest such run,
+of commit `b7c87ec` in a fresh clone from 12:50 UTC on 2026-12-25 (`runs/rebuild.rst`; its tile is run "tile 9",
+its top run "top 15"), gave:
 
-The tile (run "tile 8", synthesized without Booth recoding, 131.76 um square) is `SIGNOFF PASS`: its whole
-sign-off run, both modes, passed 26 checks (`runs/signoff.rst`). Its scan shift simulation, four-state reset
-simulation and the project's reports pass on the same netlist.
+- Tile: `SIGNOFF PASS, 26 checks` with `--record`, figures identical to run "tile 8" (so `runs/signoff.csv` is
+  unchanged), and every project script passed (fanout, stage balance, SLVT, floorplan, four-state reset, scan
+  shift). The release run `signoff run --release` on the same databases passed 28 checks, the six planted
+  faults of the tile's own checks among them (`runs/release.rst`).
+- Top: first route, ECO repair without a route, and one route of the ECO's placement, done 4 hours after the
+  start; on sign-off's own extraction of that route, setup +17.0 ps and hold +11.5 ps at SS and hold +6.8 ps at
+  FF, with 6 pins over the slew limit. The slew round that repairs them was still routing when the run was stopped
+  at the end of the working session, so the top's final database, its sign-off run and its scripts were not reached. Flat timing of the
+  routed top before the slew round passes at SS and FF in `func` (setup +4.6 ps, hold +6.8 ps).
+
+The whole `make signoff` therefore did not end in one session. Measured stage by stage it takes over seven hours
+on this machine, above the aim of six: three whole-die detailed routes carry the top's layout (64.6 min, 79.0
+min, and the slew round's route of 6 nets, over an hour), and the top's sign-off took 253 minutes at `-j 2` in run
+top 11 (`runs/rebuild.rst`, section "Time").
+
+The top with a whole `SIGNOFF PASS` remains run "top 11" after its slew round (`SIGNOFF PASS, 29 checks`), which was
+assembled from several runs of an earlier flow (`runs/signoff.rst`). The figures in the table below are from
+runs tile 8 and top 11 unless a row names run tile 9 or top 15; tile 9 gave the same sign-off figures as tile 8.
 
 The RTL is frozen at commit `aba7718` (`runs/rtl_freeze.rst`, with the outlines of both levels as built: tile
-131.76 x 131.76 um, top 695 x 400 um).
-
-The top of record is run "top 11" (`runs/top_route_5.rst`): routed on the tile 8 views, repaired in one ECO
-round on sign-off's extraction, routed again from the start on the ECO's placement (the round's own incremental
-routing stalled at 2,928 violations), and then repaired for slew alone in a last round (`make top-final-eco`: 4
-buffers, 5 drivers made stronger, 8 nets routed again, 0 routing violations). Its whole sign-off run, both
-modes, is `SIGNOFF PASS, 29 checks` (`runs/signoff.rst`). On the same database the project's flat timing, scan shift
-simulation, four-state reset simulation and reports pass.
-
-`make signoff` in a clean checkout rebuilt the tile bit for bit (databases, netlist and DEF by SHA-1, GDS by
-geometry) and signed it off again, and built the top identically through its first route and its ECO round's
-repair before it was stopped (`runs/rebuild.rst`).
-
-Three runs on top 11's placement tried to cure the cause of its many hold buffers, a tree balanced on a clock
-wire estimate that sign-off's extraction does not bear out (`runs/top_route_6.rst`). None of them was routed,
-and their settings are committed but off.
+131.76 x 131.76 um, top 695 x 400 um, the die area goals of the specification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -73,22 +70,27 @@ and their settings are committed but off.
 | Scan shift through every chain, both levels | no broken chain | 2 of 2 tile chains, 10 of 10 top chains | tile 8, top 11 after its slew round, `make scan-shift` |
 | Sign-off at both levels | SIGNOFF PASS | tile `SIGNOFF PASS`; top `SIGNOFF PASS, 29 checks` | tile 8, top 11 after its slew round |
 
-Open items stand in the run records; `signoff/pending` is empty. Still open:
+Open items stand in the run records; `signoff/pending` is empty, since no sign-off check failed. Still open:
 
-- CI took 73 minutes on its last recorded run, against an aim of 20. It now runs in three streams, and a whole
-  `.ci/run` in a clean clone on a quiet machine passed in 25.6 minutes. The mutant check sets that time: its
-  two proof sessions of the whole top take the first 14 minutes of its 25.6 (`runs/ci.rst`).
-- `make signoff` from a clean checkout rebuilt the tile bit for bit and signed it off (`SIGNOFF PASS`), and
-  rebuilt the top identically through its first detailed route and its ECO round's repair; it has not been
-  seen to run through the top's second route, slew round and sign-off (`runs/rebuild.rst`). The ECO round's
-  incremental detailed route takes about two hours, and `make top-reroute` throws its wires away.
-- The top's tree is balanced at SS alone and carries about 9,000 hold buffers (`runs/top_route_6.rst`).
-- Flat hold at FF is +1.9 ps, where the view-based run reads +7.2 ps, so the tiles' inputs have little margin.
+- The design is not signed off by one clean run: the clean rebuild of `b7c87ec` signed off the tile (and passed
+  its release run) but did not reach the top's final database in the session (`runs/rebuild.rst`). Release 1.0
+  is not complete for the top (`runs/release.rst`).
+- A whole `make signoff` takes over seven hours on this machine. The largest cuts left: repair slew in the ECO
+  round, so that the route of its placement needs no slew round, whose route of a few nets runs whole-die
+  iterations; and an ECO on an estimate close enough to sign-off's extraction to drop the first route.
+- The top's sign-off at `-j 6` with the layout-only scripts beside it (`make signoff-top`, commit `b7c87ec`) has
+  not been seen to run; at `-j 2` a whole top run took 253 minutes and peaked at 46.6 of 47 GB.
+- Setup into the tiles at SS reads +4.6 ps in flat timing and +109.8 ps with the tiles' views on the same routed
+  top (run top 15 before its slew round); hold across the boundary agrees within 2.2 ps at FF. Cause not
+  examined (`runs/rebuild.rst`).
+- The top's tree is balanced at SS alone and carries 12,487 hold buffers in run top 15 (9,234 after the tree,
+  636 at global route, 2,641 cells in the ECO); the plan's saving (review row R10) is not met in effect
+  (`runs/top_route_6.rst`). No new tree was tried after runs top 12 to 14.
+- CI passed in 24.7 minutes on commit `52686a8`, against an aim of 20; the mutant check's proof sessions of the
+  whole top set it. Its one attempt at a cure (`MUTANT_JOBS = 7`) has no CI figure yet (`runs/ci.rst`).
 - Twelve mutants, six at each level, survive with no test. Two of them (tile 23, top 18) are proved
   equivalent at their level's ports by `make equivalence` (`tests/equivalence/README.rst`). For the other ten,
   `runs/signoff.rst` gives the reason why no port shows them, from the RTL and from traces, not from a proof.
-- On a 47 GB machine a whole top sign-off run needs `-j 2` and nothing heavy beside it, and even then the
-  kernel stopped one mutant proof (`runs/signoff.rst`).
 
 ## Using the repository
 
@@ -124,7 +126,7 @@ streams it passed in 25.6 minutes in a clean clone here (`runs/ci.rst`). `.ci/ru
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, sign-off's SPEF for each corner, SDC for `func` and `shift` at each corner, the fanout and stage-balance reports and a README for each level in `build/handoff`, from the existing databases and sign-off runs; builds no flow stage |
 | `make handoff-check` | reads the hand-off views back: LEF and Liberty in OpenROAD through a one-instance wrapper, GDS in KLayout |
 | `make handoff-check-test` | runs the same check on a tile LEF with one pin renamed, which must fail |
-| `make signoff` | rebuilds both levels to GDS and runs `signoff --record` at both levels with the project's scripts (reports, flat timing, four-state reset and scan shift); the top is placed while the tile is routed, and laid out while the tile is signed off; hours, outside CI |
+| `make signoff` | rebuilds both levels to GDS and runs `signoff --record` at both levels with the project's scripts (reports, flat timing, four-state reset and scan shift); the top is placed while the tile is routed, and laid out while the tile is signed off; the top's sign-off runs at `-j 6` with its layout-only scripts beside it and flat timing after it; over seven hours, outside CI |
 | `scripts/stage_report.py build` | the start, end and elapsed time of each stage of `make signoff` (`build/stage_times.tsv`) and of each flow step |
 
 The sign-off command `signoff` is a tool that the project needs and does not contain. Only its
