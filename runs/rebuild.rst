@@ -38,8 +38,8 @@ Stages
    top-reroute-grt       15:25:59     15:29:53    3.9     ok
    top-reroute-drt       15:29:53     16:48:50   79.0     ok     (the ECO's placement routed once)
    top-slew-extraction   16:48:50     16:51:02    2.2     ok
-   top-slew-eco          16:51:02     (running at 18:30; the route of its 6 nets was in its second
-                                              whole-die iteration, 338 violations after the first)
+   top-slew-eco          16:51:02     18:02:28   71.4     ok     (62 routing violations left)
+   top-finish            18:02:28     18:14:05   11.6     ok     (final report, GDS)
 
 The tile-handoff rows that ``stage_times.tsv`` also holds (15:31 to 15:37) are ``make tile-handoff``, run by
 hand in the same clone after the tile's sign-off (``runs/release.rst``); ``make signoff`` does not call it.
@@ -92,9 +92,16 @@ The slew round's detailed route of 6 changed nets first stopped in its first pas
 an access point, ``u_collector/m_axis_tdata[126]$_DFFE_PP_/SE``, on a cell that the round did not touch), and
 ``flow/scripts/eco.tcl`` took the wires of the 5 nets on that cell off and ran the router again. In that second
 try each iteration covered the whole die: the first pass took about 28 minutes and left 338 violations, and
-the second had covered 90% of the die with 258 violations after 23 minutes. STATE_AT_STOP
-The final stage, the GDS, the top's whole sign-off run and the top's scripts (reports, four-state reset, scan
-shift, flat timing) were therefore not reached, and there is no ``SIGNOFF`` verdict for the top of this run.
+the second took about as long and left 197. The later iterations were short, but the count stalled at 62 from
+about the fifth to the 60th, and the round wrote its database with 62 violations at 18:02 (48 metal spacing and
+14 shorts, most on M2 and M4 against the supply rails, spread over the die; ``5_route_eco_drc.rpt``). Run top
+11's slew round had routed its 8 nets clean. A top with 62 routing violations cannot pass sign-off's routing and
+DRC checks.
+
+The final stage wrote the top's GDS at 18:14. The run was stopped there on purpose, before its third step began
+the top's sign-off, which could not have ended within the working session. The top's whole sign-off run and the
+top's scripts (reports, four-state reset, scan shift, flat timing on the final netlist) were not run, so there
+is no ``SIGNOFF`` verdict for the top of this run.
 
 What was measured on the routed top before the slew round (``5_route_rerouted.odb``, with sign-off's own
 extraction of it from ``top-slew-extraction`` and the effective SDC that the same run wrote), by the project's
@@ -134,15 +141,18 @@ The run's elapsed times, against the aim of six hours for the whole ``make signo
    tile to GDS                                   63.7 min   (12:50 to 13:54)
    tile sign-off and scripts                     73 min     (13:54 to 15:07, beside the top's layout)
    top from the tile's GDS to its second route  175 min     (13:54 to 16:49)
-   slew round                                   over 100 min (16:49 to past 18:30, not ended)
-   top's final stage, sign-off and scripts       not reached
+   slew round                                    73.6 min   (16:49 to 18:02, 62 routing violations left)
+   top's final stage                             11.6 min   (18:02 to 18:14)
+   start to the top's GDS                        324 min    (12:50 to 18:14)
+   top's sign-off and scripts                    not run
 
 Three whole-die detailed routes carry the top's layout: the first route (64.6 min), whose only use is the
 extraction that the ECO repairs on, the route of the ECO's placement (79.0 min), and the slew round's route of 6
-nets (over 60 min, unfinished). The top's whole sign-off took 253 minutes at ``-j 2`` in run top 11; this commit
-runs it at ``-j 6`` with the layout-only scripts beside it, which has not been seen to run. Measured so, a whole
-``make signoff`` takes over seven hours on this machine, longer than a working session, and the clean rebuild
-cannot end in one. The largest cuts left: a slew repair in the ECO round itself, so that the route of its
+nets (57 min of routing in its second try, after a first try stopped by DRT-1231). The top's whole sign-off
+took 253 minutes at ``-j 2`` in run top 11; this commit runs it at ``-j 6`` with the layout-only scripts beside
+it, which has not been seen to run. With 324 minutes to the top's GDS and at least an hour and a half of the
+top's sign-off, a whole ``make signoff`` takes about seven hours on this machine or more, longer than a working
+session, and the clean rebuild cannot end in one. The largest cuts left: a slew repair in the ECO round itself, so that the route of its
 placement needs no slew round (the round changed 6 nets here and 8 in run top 11); and an ECO that repairs on
 an estimate close enough to sign-off's extraction to drop the first route, which needs the tree's clock wire
 estimate to match routed clock nets (``runs/top_route_6.rst``).

@@ -48,9 +48,9 @@ the GDS against the LEF's outline and 410 pins in KLayout, ``PASS``.
 Top
 ---
 
-No release run of the top was made. The top of the rebuild did not reach its final database within the session
-(``runs/rebuild.rst``, "Where the run stood"), so neither its whole sign-off run nor ``signoff run --release``
-could run on it, and ``make top-handoff`` was not run on it.
+No release run of the top was made. The top of the rebuild ended its slew round with 62 routing violations
+(``runs/rebuild.rst``, "Where the run stood"), so it cannot pass sign-off's routing checks, and neither its whole
+sign-off run nor ``signoff run --release`` was run on it; nor was ``make top-handoff``.
 
 Release 1.0 is therefore not complete. What stands for the top is run "top 11" after its slew round, whose
 whole sign-off run passed (``SIGNOFF PASS, 29 checks``, ``runs/signoff.rst``) and whose views ``make handoff``

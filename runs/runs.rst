@@ -330,11 +330,11 @@ that the stage was not reached.
    * - top 15
      - top
      - as top 11; clean rebuild of commit ``b7c87ec`` on tile 9's views (the top's clock edge, early arcs at FF)
-     - ECO's placement routed again; slew round stopped in its detailed route
+     - GDS; the slew round's incremental route left 62 violations
      - +17.0 (sign-off's extraction, before the slew round)
      - 0
      - before the ECO -93.8 ps at SS (sign-off's extraction); after the second route +11.5 ps at SS, +6.8 ps at FF; 9,234 hold buffers after the tree, 12,487 in all
      - 0
-     - 0 routing violations after the second route
+     - 0 routing violations after the second route, 62 after the slew round
      - -
      - Rebuild from a clean checkout

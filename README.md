@@ -24,16 +24,17 @@ its top run "top 15"), gave:
   unchanged), and every project script passed (fanout, stage balance, SLVT, floorplan, four-state reset, scan
   shift). The release run `signoff run --release` on the same databases passed 28 checks, the six planted
   faults of the tile's own checks among them (`runs/release.rst`).
-- Top: first route, ECO repair without a route, and one route of the ECO's placement, done 4 hours after the
-  start; on sign-off's own extraction of that route, setup +17.0 ps and hold +11.5 ps at SS and hold +6.8 ps at
-  FF, with 6 pins over the slew limit. The slew round that repairs them was still routing when the run was stopped
-  at the end of the working session, so the top's final database, its sign-off run and its scripts were not reached. Flat timing of the
-  routed top before the slew round passes at SS and FF in `func` (setup +4.6 ps, hold +6.8 ps).
+- Top: first route, ECO repair without a route, and one route of the ECO's placement (0 violations), done 4
+  hours after the start; on sign-off's own extraction of that route, setup +17.0 ps and hold +11.5 ps at SS and
+  hold +6.8 ps at FF, with 6 pins over the slew limit. The slew round that repairs them routes its changed nets
+  incrementally, and that route stalled at 62 violations (metal spacing and shorts against the rails) after 60
+  iterations, so this top cannot pass sign-off's routing checks. Its whole sign-off run and scripts were not run.
+  Flat timing of the routed top before the slew round passes at SS and FF in `func` (setup +4.6 ps, hold +6.8 ps).
 
-The whole `make signoff` therefore did not end in one session. Measured stage by stage it takes over seven hours
-on this machine, above the aim of six: three whole-die detailed routes carry the top's layout (64.6 min, 79.0
-min, and the slew round's route of 6 nets, over an hour), and the top's sign-off took 253 minutes at `-j 2` in run
-top 11 (`runs/rebuild.rst`, section "Time").
+The whole `make signoff` therefore did not end in one session. It took 324 minutes to the top's GDS, and with the
+top's sign-off takes about seven hours or more on this machine, above the aim of six: three whole-die detailed
+routes carry the top's layout (64.6 min, 79.0 min, and the slew round's route of 6 nets, 74 min with 62 violations
+left), and the top's sign-off took 253 minutes at `-j 2` in run top 11 (`runs/rebuild.rst`, section "Time").
 
 The top with a whole `SIGNOFF PASS` remains run "top 11" after its slew round (`SIGNOFF PASS, 29 checks`), which was
 assembled from several runs of an earlier flow (`runs/signoff.rst`). The figures in the table below are from
@@ -73,11 +74,14 @@ The RTL is frozen at commit `aba7718` (`runs/rtl_freeze.rst`, with the outlines 
 Open items stand in the run records; `signoff/pending` is empty, since no sign-off check failed. Still open:
 
 - The design is not signed off by one clean run: the clean rebuild of `b7c87ec` signed off the tile (and passed
-  its release run) but did not reach the top's final database in the session (`runs/rebuild.rst`). Release 1.0
-  is not complete for the top (`runs/release.rst`).
-- A whole `make signoff` takes over seven hours on this machine. The largest cuts left: repair slew in the ECO
-  round, so that the route of its placement needs no slew round, whose route of a few nets runs whole-die
-  iterations; and an ECO on an estimate close enough to sign-off's extraction to drop the first route.
+  its release run), but its top's slew round left 62 routing violations and the top was not signed off
+  (`runs/rebuild.rst`). Release 1.0 is not complete for the top (`runs/release.rst`).
+- The slew round's incremental detailed route is not reliable: in run top 15 it first stopped on a pin without
+  an access point (DRT-1231) and then stalled at 62 violations; each of its iterations covers the whole die.
+- A whole `make signoff` takes about seven hours or more on this machine (324 minutes to the top's GDS). The
+  largest cuts left: repair slew in the ECO round, so that the route of its placement needs no slew round, whose
+  route of a few nets runs whole-die iterations; and an ECO on an estimate close enough to sign-off's extraction
+  to drop the first route.
 - The top's sign-off at `-j 6` with the layout-only scripts beside it (`make signoff-top`, commit `b7c87ec`) has
   not been seen to run; at `-j 2` a whole top run took 253 minutes and peaked at 46.6 of 47 GB.
 - Setup into the tiles at SS reads +4.6 ps in flat timing and +109.8 ps with the tiles' views on the same routed
@@ -126,7 +130,7 @@ streams it passed in 25.6 minutes in a clean clone here (`runs/ci.rst`). `.ci/ru
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, sign-off's SPEF for each corner, SDC for `func` and `shift` at each corner, the fanout and stage-balance reports and a README for each level in `build/handoff`, from the existing databases and sign-off runs; builds no flow stage |
 | `make handoff-check` | reads the hand-off views back: LEF and Liberty in OpenROAD through a one-instance wrapper, GDS in KLayout |
 | `make handoff-check-test` | runs the same check on a tile LEF with one pin renamed, which must fail |
-| `make signoff` | rebuilds both levels to GDS and runs `signoff --record` at both levels with the project's scripts (reports, flat timing, four-state reset and scan shift); the top is placed while the tile is routed, and laid out while the tile is signed off; the top's sign-off runs at `-j 6` with its layout-only scripts beside it and flat timing after it; over seven hours, outside CI |
+| `make signoff` | rebuilds both levels to GDS and runs `signoff --record` at both levels with the project's scripts (reports, flat timing, four-state reset and scan shift); the top is placed while the tile is routed, and laid out while the tile is signed off; the top's sign-off runs at `-j 6` with its layout-only scripts beside it and flat timing after it; about seven hours, outside CI |
 | `scripts/stage_report.py build` | the start, end and elapsed time of each stage of `make signoff` (`build/stage_times.tsv`) and of each flow step |
 
 The sign-off command `signoff` is a tool that the project needs and does not contain. Only its
