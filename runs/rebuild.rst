@@ -50,7 +50,7 @@ Tile
 The tile reached GDS in 63.7 minutes. Its whole sign-off run (``signoff run signoff/bc7e_tile.toml -j 3
 --record``, 64 minutes on cores 0 to 6 beside the top's layout) gave ``SIGNOFF PASS bc7e_tile: 26 passed``, with
 ``lock``, ``frozen``, ``macros``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
-applicable (no ``../shared/lock`` in a clone; faults are planted only at a release). ``--record`` rewrote
+applicable (a clone has no locked copy of the limits beside it; faults are planted only at a release). ``--record`` rewrote
 ``runs/signoff.csv`` with the figures that it already held, so the file is unchanged: 73,582 synthesized cells,
 die 17,361 um2 (goal 17,361), 21.07 mW, worst setup +20.3 ps at SS, worst hold +8.2 ps at FF, 0 DRC and router
 violations, mutants 90% and 85% in control with six survivors (0, 16, 23, 94, 97, 105). These are the figures of

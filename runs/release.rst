@@ -15,7 +15,7 @@ Verdict:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy of the limits lies beside a clone, so nothing was compared)
    N/A   frozen, rebuilt, antenna, macros, levels
    PASS  placement, size, structure, design, grid, lvs, crossings, electrical, parasitics, slack (30 of 30),
          corners, equiv, power, rtl, routing, bench (15 of 15), ir, coverage, exceptions, constrained, clocks,
