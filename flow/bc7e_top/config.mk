@@ -238,6 +238,11 @@ export ECO_ROUTE_TRIES = 4
 # three steps at most (flow/scripts/eco_drive.tcl). After the first ECO of run top 8, repair_design left
 # 47 pins over 320 ps at SS, the worst at 449 ps, behind BUFx2 and BUFx6f buffers on long top-level nets.
 export ECO_DRIVE_ROUNDS = 3
+# The rounds repair slew to 80% of the limit, as the flow's repair_design does (SLEW_MARGIN), on the first route's
+# extraction, because the ECO's placement is routed again from the start: in run top 15 that route took 6 nets
+# that the first route had left under the limit up to 364.9 ps, and the slew round's own route of them then
+# stalled at 62 violations.
+export ECO_DRIVE_SLEW_PS = 256
 
 # Margins of the ECO's repair, in ps, above the flow's: after the second ECO round of run top 8, sign-off read
 # 43 ps less setup and 11 ps less hold than the ECO session had left, on paths through its new cells.

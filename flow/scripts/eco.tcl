@@ -15,6 +15,24 @@ set block [ord::get_db_block]
 # run top 8 repaired hold with 1,245 HB4xp67 delay cells, one of which then took 290 ps on a routed net.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Write the SDC, without the design's slew limit that eco_drive.tcl set for its rounds and then lifted
+proc eco_write_sdc { path } {
+  write_sdc -no_timestamp $path
+  if { ![info exists ::eco_drive_design_limit] } {
+    return
+  }
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set kept [lsearch -all -inline -not -regexp $lines {^set_max_transition \S+ \[current_design\]$}]
+  if { [llength $kept] != [llength $lines] - 1 } {
+    error "eco: $path should hold one design slew limit, found [expr {[llength $lines] - [llength $kept]}]"
+  }
+  set stream [open $path w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
+}
+
 # Parasitics
 proc eco_read_parasitics { } {
   if { [info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "" } {
@@ -205,12 +223,12 @@ if { !$route_here } {
   # Join the new cells to the supplies here, since no fill step follows that would.
   global_connect
   orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
-  write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_4_eco.sdc]
+  eco_write_sdc [file join $::env(RESULTS_DIR) 5_4_eco.sdc]
   puts "eco: written 5_4_eco.odb, not routed"
 } elseif { $changed == 0 } {
   # Nothing to route: the input stands as the result, and the flow need not finish again.
   file copy -force [file join $::env(RESULTS_DIR) 5_route_pre_eco.odb] [file join $::env(RESULTS_DIR) 5_route.odb]
-  write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_route.sdc]
+  eco_write_sdc [file join $::env(RESULTS_DIR) 5_route.sdc]
   set stream [open [file join $::env(RESULTS_DIR) eco_unchanged] w]
   puts $stream "no cell added or resized"
   close $stream
@@ -277,6 +295,6 @@ if { !$route_here } {
   check_placement -verbose
 
   orfs_write_db [file join $::env(RESULTS_DIR) 5_route.odb]
-  write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_route.sdc]
+  eco_write_sdc [file join $::env(RESULTS_DIR) 5_route.sdc]
   puts "eco: written"
 }

@@ -5,6 +5,18 @@
 # round gives the buffer that drives a pin over its slew or capacitance limit the next stronger cell of its
 # family, ECO_DRIVE_ROUNDS rounds at most. A driver that is not a buffer is reported and left alone.
 
+# ECO_DRIVE_SLEW_PS, where set, is the slew that the rounds repair to, below the library's limit (320 ps), so that a
+# later route of the same placement keeps its nets under the limit: routing run top 15's ECO placement from the
+# start moved 6 nets that the first route had left under 320 ps up to 364.9 ps, and a slew round with its own
+# route was needed. For the rounds the design's limit is set to that value; OpenSTA takes the tighter of the
+# design's and the library's limits. It has no command to remove a design limit, so the limit is then raised far
+# above the library's, which leaves the library's in force, and eco.tcl leaves the line out of the SDC it writes.
+set eco_drive_tight [expr {[info exists ::env(ECO_DRIVE_SLEW_PS)] && $::env(ECO_DRIVE_SLEW_PS) ne ""}]
+if { $eco_drive_tight } {
+  set_max_transition $::env(ECO_DRIVE_SLEW_PS) [current_design]
+  puts "eco drive: slew repaired to $::env(ECO_DRIVE_SLEW_PS) ps"
+}
+
 # Every buffer of the library in order of strength; a round moves two places up.
 set eco_drive_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
@@ -72,4 +84,8 @@ for { set round 1 } { $round <= $::env(ECO_DRIVE_ROUNDS) } { incr round } {
   if { $changed == 0 } {
     break
   }
+}
+if { $eco_drive_tight } {
+  set_max_transition 1e6 [current_design]
+  set ::eco_drive_design_limit 1
 }
