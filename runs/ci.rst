@@ -68,6 +68,6 @@ Commit ``5047598`` then made one attempt at the mutant check's time that keeps e
 the survivors' proofs take all seven cores of the function stream (``MUTANT_JOBS = 7`` in ``make ci``, 5 before).
 It can shorten only the part after the two proof sessions of the whole top, which take about 14 of the check's
 25 minutes whatever ``-j`` is. No ``.ci/run`` was made on it here: a whole run needs about 40 GB, and the machine
-was running the clean rebuild of ``runs/rebuild.rst`` (21 to 25 GB in each detailed route). The next CI run on a
-commit that holds it gives its figure. Until then CI stays over its aim of 20 minutes, set by the mutant check's proof
-sessions.
+was running the clean rebuild of ``runs/rebuild.rst`` (21 to 25 GB in each detailed route). The CI run on commit ``cccc0be``, which holds it, passed in 1,597 s (26.6 minutes), so seven jobs did not bring the
+check under the aim. CI stays over its aim of 20 minutes, and the cause is unchanged: the mutant check's two proof
+sessions of the whole top, which run for about 14 minutes before any mutant is tried.

@@ -56,6 +56,102 @@ if { [info exists ::env(VIEW_CLOCK_SLEW_PS)] && $::env(VIEW_CLOCK_SLEW_PS) ne ""
 set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 write_timing_model $::env(VIEW_DIR)/${name}_$corner.lib
+
+# Take the setup arcs at the ports' slew limit
+# write_timing_model gives each input one scalar setup and hold value, at the input transition of the session,
+# which is 0 here since the driving cells are left out. In run top 15 the feeder nets reached the tile inputs with
+# up to 922 ps of slew at SS, and an arc at an ideal edge read 140 ps short there. The setup arcs are therefore
+# taken from a second model written at the limit that the top must keep at the pins, and hold keeps the ideal edge,
+# which is its worse case. The limit goes on every signal input of the view as max_transition, so that the top
+# repairs and checks the slew at the pins.
+set port_slew [expr {[info exists ::env(VIEW_PORT_SLEW_PS)] ? $::env(VIEW_PORT_SLEW_PS) : 320}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if { [get_full_name $port] ni $clock_ports } {
+    lappend data_inputs $port
+  }
+}
+set setup_file [file tempfile setup_name .lib]
+close $setup_file
+set_input_transition $port_slew $data_inputs
+write_timing_model $setup_name
+set_input_transition 0 $data_inputs
+
+# Key of each setup value line of a view (pin, clock, arc type, edge), "" for every other line
+proc view_setup_keys { lines } {
+  set keys {}
+  set pin ""
+  set related ""
+  set type ""
+  set edge ""
+  foreach line $lines {
+    set key ""
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set type ""
+    } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
+    } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type] } {
+    } elseif { [regexp {^\s*(rise|fall)_constraint} $line -> edge] } {
+    } elseif { [string match setup_* $type] && [regexp {^\s*values\(} $line] } {
+      set key "$pin $related $type $edge"
+    }
+    lappend keys $key
+  }
+  return $keys
+}
+
+set stream [open $setup_name]
+set setup_lines [split [read $stream] "\n"]
+close $stream
+file delete $setup_name
+set setup_values [dict create]
+foreach line $setup_lines key [view_setup_keys $setup_lines] {
+  if { $key ne "" } {
+    dict set setup_values $key $line
+  }
+}
+
+set lib_file $::env(VIEW_DIR)/${name}_$corner.lib
+set stream [open $lib_file]
+set lines [split [read $stream] "\n"]
+close $stream
+set supply_names {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    lappend supply_names [$bterm getName]
+  }
+}
+set written {}
+set pin ""
+set replaced 0
+set limited 0
+foreach line $lines key [view_setup_keys $lines] {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if { $key ne "" } {
+    if { ![dict exists $setup_values $key] } {
+      error "block_views: no setup arc for $key in the model at $port_slew ps"
+    }
+    set line [dict get $setup_values $key]
+    incr replaced
+  }
+  lappend written $line
+  if { [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $pin ni $supply_names } {
+    lappend written "${indent}max_transition : $port_slew;"
+    incr limited
+  }
+}
+if { $replaced == 0 || $replaced != [dict size $setup_values] || $limited < [llength $data_inputs] } {
+  error "block_views: $replaced of [dict size $setup_values] setup arcs replaced, $limited slew limits for [llength $data_inputs] data inputs written in $lib_file"
+}
+set stream [open $lib_file w]
+puts -nonewline $stream [join $written "\n"]
+close $stream
+puts "block_views: $replaced setup arcs at $port_slew ps of input slew, max_transition $port_slew ps on $limited inputs"
 if { [info exists ::env(VIEW_EARLY_ARCS)] && $::env(VIEW_EARLY_ARCS) } {
   source [file join [file dirname [info script]] early_arcs.tcl]
   early_arcs_write $::env(VIEW_DIR)/${name}_$corner.lib
