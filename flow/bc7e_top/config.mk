@@ -233,6 +233,8 @@ export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_HOLD_SETUP_PS = 40
 # The ECO's router runs again after a pin without an access point, up to this many tries in all
 export ECO_ROUTE_TRIES = 4
+# Where the ECO routes its changes (the slew round), every signal net is routed again on its global route
+export ECO_ROUTE_FRESH = 1
 
 # Buffers that drive a pin over the slew or capacitance limit after repair_design get a stronger cell,
 # three steps at most (flow/scripts/eco_drive.tcl). After the first ECO of run top 8, repair_design left

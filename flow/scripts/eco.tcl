@@ -248,6 +248,20 @@ if { !$route_here } {
   }
   puts "eco: $touched nets to route again"
 
+  # Take the wires off every other signal net too, where the round routes afresh on the kept guides
+  # The incremental route of run top 15's slew round worked over the whole die and stalled at 62 violations,
+  # while a route of every net on its global route has converged to none in each run of the top.
+  if { [info exists ::env(ECO_ROUTE_FRESH)] && $::env(ECO_ROUTE_FRESH) } {
+    set cleared 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: wires of $cleared more nets taken off, every net is routed on its guides"
+  }
+
   # Route the changed nets and fill the rows again
   # The router can stop on a pin without an access point (DRT-1231) on a cell that the legalization left beside a
   # new one (run top 11: u_collector/slot_written_q[444]/SE, ten minutes in). The pin is read from the log, the
