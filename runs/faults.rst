@@ -135,6 +135,25 @@ cycles with idle inputs. The planted cut is at the register of ``rs_valid``, who
 unknown value. A cut reset deeper in the tile is caught only if its unknown reaches one of those outputs in
 that time, and no such fault was tried.
 
+Slew limits in flat timing
+--------------------------
+
+Flat timing now also fails on any pin over its slew limit (``slew.rpt`` beside the path reports, and the
+columns "Slew misses" and "Slew slack" in the summary). Each level's sign-off checks slew on its own side of
+the tile pins only, and up to then the tile views carried no limit on their inputs. The check was first run
+on a real bad input: the top of commit ``a2581e6`` routed after its ECO (run "top 16" in ``runs/runs.rst``,
+``5_route_rerouted.odb`` with sign-off's extraction of it, before its slew round), with the tiles of run
+"tile 9", in ``func`` at SS:
+
+.. code-block:: text
+
+   Mode  Corner  Setup WNS  Hold WNS  Slew misses  Slew slack  Result
+   func  slow    8.2        12.3      570          -661.0      FAIL
+   FAIL: func slow misses timing or a slew limit
+
+No good input has been run through the new check yet, since no routed top with limits on the tile inputs exists
+so far.
+
 Sign-off's faults check
 -----------------------
 

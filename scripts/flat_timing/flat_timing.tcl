@@ -351,6 +351,25 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
   > [file join $out_dir hold.rpt]
 progress "reported worst paths"
 
+# Check the slew limits across the levels
+# Each level's sign-off checks slew on its own side of the tile pins only, so a long top net into a tile input
+# shows here alone (run top 15: 729 pins over 320 ps at SS, 723 of them the first cell behind a tile input).
+set slew_text [capture {report_check_types -max_slew -violators} 0]
+set channel [open [file join $out_dir slew.rpt] w]
+puts -nonewline $channel $slew_text
+close $channel
+set slew_failing [regexp -all -line {\(VIOLATED\)\s*$} $slew_text]
+if { $slew_failing != [sta::max_slew_violation_count] } {
+  stop "slew report lists $slew_failing pins over their limit, the count gives [sta::max_slew_violation_count]"
+}
+set slew_worst 0.0
+foreach {line slack} [regexp -all -inline -line {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)\s*$} $slew_text] {
+  set slew_worst [expr { min($slew_worst, $slack) }]
+}
+dict set figures slew_failing $slew_failing
+dict set figures slew_worst [ps $slew_worst]
+puts "flat_timing: $slew_failing pins over their slew limit, worst by [ps [expr { -$slew_worst }]] ps"
+
 # Find the boundary pins of every tile
 # Each tile input is measured at the tile's own leaf loads and each output at the top's leaf loads, so that
 # only paths across that pin count. The clock pin carries no data path.
@@ -474,10 +493,10 @@ if { $without_spef } {
   puts "flat_timing: NO SPEF, development run, no verdict"
   exit 2
 }
-if { $setup_wns < 0 || $hold_wns < 0 } {
+if { $setup_wns < 0 || $hold_wns < 0 || $slew_failing > 0 } {
   dict set figures status FAIL
   write_figures
-  puts "flat_timing: FAIL, setup WNS [ps $setup_wns] ps, hold WNS [ps $hold_wns] ps"
+  puts "flat_timing: FAIL, setup WNS [ps $setup_wns] ps, hold WNS [ps $hold_wns] ps, $slew_failing slew misses"
   exit 1
 }
 dict set figures status PASS

@@ -106,7 +106,8 @@ set columns {
   mode Mode corner Corner setup_wns "Setup WNS" setup_tns "Setup TNS" setup_failing "Failing"
   hold_wns "Hold WNS" hold_tns "Hold TNS" hold_failing "Failing" boundary_in_setup "In setup"
   boundary_in_hold "In hold" boundary_out_setup "Out setup" boundary_out_hold "Out hold"
-  top_clock_mean "Top clock" tile_clock_mean "Tile clock" unannotated "Unannotated" seconds "Seconds"
+  slew_failing "Slew misses" slew_worst "Slew slack" top_clock_mean "Top clock" tile_clock_mean "Tile clock"
+  unannotated "Unannotated" seconds "Seconds"
   peak_gb "Peak GB" status "Result"
 }
 set lines {}
@@ -156,7 +157,7 @@ foreach figures $results {
     set reason [expr { [dict exists $figures reason] ? [dict get $figures reason] : "see the log" }]
     lappend lines "[dict get $figures mode] [dict get $figures corner] could not run: $reason"
   } elseif { [dict get $figures status] eq "FAIL" } {
-    lappend lines "FAIL: [dict get $figures mode] [dict get $figures corner] misses timing"
+    lappend lines "FAIL: [dict get $figures mode] [dict get $figures corner] misses timing or a slew limit"
   }
 }
 set channel [open [file join $out_dir summary.txt] w]
