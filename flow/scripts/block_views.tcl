@@ -57,14 +57,19 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 write_timing_model $::env(VIEW_DIR)/${name}_$corner.lib
 
-# Take the setup arcs at the ports' slew limit
+# Tabulate the input constraints over the pin's slew
 # write_timing_model gives each input one scalar setup and hold value, at the input transition of the session,
 # which is 0 here since the driving cells are left out. In run top 15 the feeder nets reached the tile inputs with
-# up to 922 ps of slew at SS, and an arc at an ideal edge read 140 ps short there. The setup arcs are therefore
-# taken from a second model written at the limit that the top must keep at the pins, and hold keeps the ideal edge,
-# which is its worse case. The limit goes on every signal input of the view as max_transition, so that the top
-# repairs and checks the slew at the pins.
-set port_slew [expr {[info exists ::env(VIEW_PORT_SLEW_PS)] ? $::env(VIEW_PORT_SLEW_PS) : 320}]
+# up to 922 ps of slew at SS, and a setup arc at an ideal edge read 140 ps short there, while one taken at the
+# limit read 60 ps long on a scan input with 106 ps. The models are therefore written again at each slew of
+# VIEW_PORT_SLEWS_PS, and every setup and hold value becomes a table over the constrained pin's transition. The
+# last slew is the limit that the top must keep at the pins, and it goes on every signal input as max_transition,
+# so that the top repairs and checks the slew there.
+set port_slews [expr {[info exists ::env(VIEW_PORT_SLEWS_PS)] ? $::env(VIEW_PORT_SLEWS_PS) : "0 40 80 160 320"}]
+if { [lindex $port_slews 0] != 0 || [llength $port_slews] < 2 } {
+  error "block_views: VIEW_PORT_SLEWS_PS must start at 0 and hold two slews or more: $port_slews"
+}
+set port_slew [lindex $port_slews end]
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -77,14 +82,10 @@ foreach port [all_inputs] {
     lappend data_inputs $port
   }
 }
-set setup_file [file tempfile setup_name .lib]
-close $setup_file
-set_input_transition $port_slew $data_inputs
-write_timing_model $setup_name
-set_input_transition 0 $data_inputs
 
-# Key of each setup value line of a view (pin, clock, arc type, edge), "" for every other line
-proc view_setup_keys { lines } {
+# Key of each setup or hold value line of a view (pin, clock, arc type, edge), "header" for the line that opens
+# its table, "" for every other line
+proc view_constraint_keys { lines } {
   set keys {}
   set pin ""
   set related ""
@@ -97,7 +98,10 @@ proc view_setup_keys { lines } {
     } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
     } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type] } {
     } elseif { [regexp {^\s*(rise|fall)_constraint} $line -> edge] } {
-    } elseif { [string match setup_* $type] && [regexp {^\s*values\(} $line] } {
+      if { [regexp {^(setup|hold)_} $type] } {
+        set key header
+      }
+    } elseif { [regexp {^(setup|hold)_} $type] && [regexp {^\s*values\(} $line] } {
       set key "$pin $related $type $edge"
     }
     lappend keys $key
@@ -105,18 +109,34 @@ proc view_setup_keys { lines } {
   return $keys
 }
 
-set stream [open $setup_name]
-set setup_lines [split [read $stream] "\n"]
-close $stream
-file delete $setup_name
-set setup_values [dict create]
-foreach line $setup_lines key [view_setup_keys $setup_lines] {
-  if { $key ne "" } {
-    dict set setup_values $key $line
+set lib_file $::env(VIEW_DIR)/${name}_$corner.lib
+set table [dict create]
+foreach slew $port_slews {
+  if { $slew == 0 } {
+    set model $lib_file
+  } else {
+    set model_file [file tempfile model .lib]
+    close $model_file
+    set_input_transition $slew $data_inputs
+    write_timing_model $model
+  }
+  set stream [open $model]
+  set model_lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $model_lines key [view_constraint_keys $model_lines] {
+    if { $key ni {"" header} } {
+      if { ![regexp {values\("\s*([-0-9.eE]+)\s*"\)} $line -> value] } {
+        error "block_views: constraint $key at $slew ps is not a scalar: $line"
+      }
+      dict lappend table $key $value
+    }
+  }
+  if { $slew != 0 } {
+    file delete $model
   }
 }
+set_input_transition 0 $data_inputs
 
-set lib_file $::env(VIEW_DIR)/${name}_$corner.lib
 set stream [open $lib_file]
 set lines [split [read $stream] "\n"]
 close $stream
@@ -126,32 +146,48 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend supply_names [$bterm getName]
   }
 }
+set index [join $port_slews ", "]
 set written {}
 set pin ""
-set replaced 0
+set tabulated 0
 set limited 0
-foreach line $lines key [view_setup_keys $lines] {
+set templates 0
+foreach line $lines key [view_constraint_keys $lines] {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-  if { $key ne "" } {
-    if { ![dict exists $setup_values $key] } {
-      error "block_views: no setup arc for $key in the model at $port_slew ps"
+  if { $key eq "header" } {
+    if { ![regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge rest] } {
+      error "block_views: constraint table is not scalar: $line"
     }
-    set line [dict get $setup_values $key]
-    incr replaced
+    set line "${indent}${edge}_constraint(port_slew_template)$rest"
+  } elseif { $key ne "" } {
+    set values [dict get $table $key]
+    if { [llength $values] != [llength $port_slews] } {
+      error "block_views: constraint $key has [llength $values] values for [llength $port_slews] slews"
+    }
+    regexp {^(\s*)} $line -> indent
+    lappend written "${indent}index_1(\"$index\");"
+    set line "${indent}values(\"[join $values {, }]\");"
+    incr tabulated
   }
   lappend written $line
   if { [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $pin ni $supply_names } {
     lappend written "${indent}max_transition : $port_slew;"
     incr limited
   }
+  if { [regexp {^(\s*)nom_voltage\s*:} $line -> indent] } {
+    lappend written "" "${indent}lu_table_template(port_slew_template) \{" \
+      "${indent}  variable_1 : constrained_pin_transition;" "${indent}  index_1(\"$index\");" "${indent}\}"
+    incr templates
+  }
 }
-if { $replaced == 0 || $replaced != [dict size $setup_values] || $limited < [llength $data_inputs] } {
-  error "block_views: $replaced of [dict size $setup_values] setup arcs replaced, $limited slew limits for [llength $data_inputs] data inputs written in $lib_file"
+if { $tabulated == 0 || $tabulated != [dict size $table] || $limited < [llength $data_inputs] || $templates != 1 } {
+  error "block_views: $tabulated of [dict size $table] constraints tabulated, $limited slew limits for\
+    [llength $data_inputs] data inputs and $templates templates written in $lib_file"
 }
 set stream [open $lib_file w]
 puts -nonewline $stream [join $written "\n"]
 close $stream
-puts "block_views: $replaced setup arcs at $port_slew ps of input slew, max_transition $port_slew ps on $limited inputs"
+puts "block_views: $tabulated constraints tabulated over $index ps of input slew, max_transition $port_slew ps on $limited inputs"
 if { [info exists ::env(VIEW_EARLY_ARCS)] && $::env(VIEW_EARLY_ARCS) } {
   source [file join [file dirname [info script]] early_arcs.tcl]
   early_arcs_write $::env(VIEW_DIR)/${name}_$corner.lib
