@@ -271,9 +271,8 @@ Each Liberty model is written in an OpenROAD session of its own corner, from the
 extraction and the flow's constraints without ``set_driving_cell``, with the clock source latency set to zero.
 The tile's models take the clock slew that the top delivers at ``core_clk`` at each corner, and the fast models
 of both levels carry early clock-to-output arcs, because that corner binds hold. Every signal input of a model
-carries a max_transition of 320 ps, the kit's limit, and its setup arcs are taken at that input slew, while its
-hold arcs are taken at an ideal edge, which is the worse case for hold. You must keep the slew at the pins under
-that limit, because a slower edge takes more setup inside the block than the model gives. Use the fast model for
+carries a max_transition of 320 ps, the kit's limit, and its setup and hold values are tables over the slew at
+the pin, from 0 to 320 ps. You must keep the slew at the pins under that limit, because the tables end there. Use the fast model for
 hold and the slow model for setup. The top's models are written with the tile views that its sign-off read
 (``build/bc7e_top/tile_views``).
 
