@@ -207,7 +207,7 @@ handoff-check-test:
 # flow stage is redone when a source is newer (scripts/keep_dates.py gives unchanged sources their old dates),
 # and a sign-off run when the content of one of its inputs changed (scripts/signoff_stamp.py). Each stage's
 # times go to build/stage_times.tsv. The project's scripts run with make -k, so that one miss stops no other.
-SIGNOFF_TILE_CPUS ?= 0-6
+SIGNOFF_TILE_CPUS ?= 0-3
 SIGNOFF_TILE_JOBS ?= 3
 # The top's run at -j 2 took 253 minutes, most of them in DRC windows that run two at a time. On a 47 GB machine
 # its first quarter hour already fills memory (the sign-off process with the GDS of the whole die, 15 GB, and the
