@@ -217,10 +217,11 @@ SIGNOFF_TILE_JOBS ?= 3
 # check notes, and not the sign-off process. The proof sessions hold their memory whatever -j is, so the later
 # checks, DRC windows above all, take SIGNOFF_TOP_JOBS cores.
 SIGNOFF_TOP_JOBS ?= 6
-# The scripts that read only the top's layout (reports, four-state reset and scan shift) run beside the top's
-# sign-off, once TOP_SCRIPTS_DELAY_S have passed, since the mutant check's proof sessions hold most of the memory in
-# the run's first 25 minutes (runs/ci.rst). They run at the highest OOM score, so that on a shortage the kernel
-# stops one of them and no sign-off process. Flat timing reads the sign-off run's extraction and runs after it.
+# The project's scripts (reports, four-state reset, scan shift and flat timing) run beside the top's sign-off, once
+# TOP_SCRIPTS_DELAY_S have passed, since the mutant check's proof sessions hold most of the memory in the run's
+# first 25 minutes (runs/ci.rst). They run at the highest OOM score, so that on a shortage the kernel stops one of
+# them and no sign-off process. Flat timing reads the sign-off run's extraction, which the run writes in its first
+# minutes.
 TOP_SCRIPTS_DELAY_S ?= 1500
 TOP_SCRIPTS_CPUS ?= 0-3
 .PHONY: top-layout tile-scripts top-scripts signoff-top-run top-layout-scripts
@@ -247,10 +248,7 @@ top-layout:
 signoff-top: top-layout
 	$(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_tile || \
 	  { echo "signoff-top: no stamped SIGNOFF PASS of the tile for these inputs (make signoff-tile)"; exit 1; }
-	status=0; \
-	$(MAKE) -k -j 2 signoff-top-run top-layout-scripts || status=1; \
-	$(MAKE) flat-timing FLAT_ARGS=-report_only || status=1; \
-	exit $$status
+	$(MAKE) -k -j 2 signoff-top-run top-layout-scripts
 
 signoff-top-run:
 	if ! $(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_top; then \
@@ -262,7 +260,7 @@ signoff-top-run:
 
 top-layout-scripts:
 	sleep $(TOP_SCRIPTS_DELAY_S)
-	echo 1000 > /proc/self/oom_score_adj && exec $(MAKE) -k -j 3 top-reports reset-x-top scan-shift-top \
+	echo 1000 > /proc/self/oom_score_adj && exec $(MAKE) -k -j 4 top-reports reset-x-top scan-shift-top flat-timing \
 	  SIM_CPUS=$(TOP_SCRIPTS_CPUS) REPORT_CPUS=$(firstword $(subst -, ,$(TOP_SCRIPTS_CPUS)))
 
 top-scripts: top-reports flat-timing reset-x-top scan-shift-top
