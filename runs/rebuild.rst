@@ -157,6 +157,42 @@ placement needs no slew round (the round changed 6 nets here and 8 in run top 11
 an estimate close enough to sign-off's extraction to drop the first route, which needs the tree's clock wire
 estimate to match routed clock nets (``runs/top_route_6.rst``).
 
+The same build resumed at commit a2581e6 (run "top 16")
+-------------------------------------------------------
+
+Commit ``a2581e6`` made two cuts of the top's flow: the ECO's drive rounds repair slew to 256 ps, 80% of the
+limit, so that the route of its placement should need no slew round, and that route takes 14 threads. The
+clone of this rebuild was moved to that commit and ``make signoff`` run again in it from 18:52. Every stage up to
+the top's first route kept its result, so the tile is run "tile 9" and the top's tree, global route and first
+route are those of run "top 15"; the ECO, the route of its placement and the slew round ran again. This is run
+"top 16". It is a resumed build, not a clean one.
+
+.. code-block:: text
+
+   Stage                 Start (UTC)  End (UTC)  Minutes  Status
+   top-eco-extraction    18:52:14     18:54:03    1.8     ok
+   top-eco               18:54:03     18:56:16    2.2     ok     2,641 cells added, 559 resized
+   top-unroute           18:56:18     18:56:37    0.3     ok
+   top-reroute-grt       18:56:37     18:59:48    3.2     ok
+   top-reroute-drt       18:59:48     19:46:33   46.8     ok     0 violations, 14 threads (peak 27.1 GB)
+   top-slew-extraction   19:46:33     19:48:36    2.1     ok
+
+The ECO read the same figures as run top 15 before its repair (SS setup +0.95 ps, SS hold -93.80 ps, FF hold
+-51.16 ps), so the resumed stages started from the same database. The drive rounds found 995 pins over 256 ps
+and made 520 drivers stronger, then 718 and 425, then 686 and 239, and left 159 drivers at BUFx24 with pins
+still over. The route of the ECO's placement took 46.8 minutes at 14 threads against 79.0 at 8.
+
+Sign-off's extraction of that route, as the slew round read it: SS setup +20.65 ps, SS hold +12.31 ps, FF hold
++0.97 ps, and 2 pins over the 320 ps limit (346.0 and 321.4 ps, against 6 up to 364.9 ps in run top 15). The
+drive rounds therefore did not remove the slew round. They cannot shorten a wire, and the two pins sit at the
+far end of long top-level nets. The slew round added 1 cell and resized 2, and its incremental detailed route
+again worked over the whole die: its first pass had 101 violations at 40% when the run was stopped at 20:00 to
+free the machine. Flat timing of ``5_route_rerouted.odb`` with the new slew check failed (570 pins over their
+limit, worst by 661 ps at SS, ``runs/faults.rst``), which led to the record ``runs/tile_pin_slew.rst``.
+
+Commit ``b9d1a62`` then changed the slew round to route every signal net again on the kept global routes, in
+place of the incremental route.
+
 Earlier rebuild
 ---------------
 

@@ -338,3 +338,14 @@ that the stage was not reached.
      - 0 routing violations after the second route, 62 after the slew round
      - -
      - Rebuild from a clean checkout
+   * - top 16
+     - top
+     - as top 15, resumed at commit ``a2581e6`` from the ECO (drive rounds to 256 ps, route at 14 threads)
+     - second route; slew round stopped in its first pass
+     - +20.7 (sign-off's extraction, second route)
+     - 0
+     - +12.3 ps at SS, +1.0 ps at FF after the second route; 2,641 cells added by the ECO
+     - 0
+     - 0 routing violations after the second route; flat timing 570 pins over the slew limit
+     - -
+     - Rebuild from a clean checkout; Slew at the tile inputs
