@@ -193,6 +193,11 @@ limit, worst by 661 ps at SS, ``runs/faults.rst``), which led to the record ``ru
 Commit ``b9d1a62`` then changed the slew round to route every signal net again on the kept global routes, in
 place of the incremental route.
 
+The top's DRC at ``-j 6`` was timed alone on run top 15's GDS (``signoff run signoff/bc7e_top.toml --only drc -j 6``
+in a folder of its own, cores 0 to 5, from 20:13): 4,420 s, 560 windows, ``PASS``. The sign-off process held
+4 GB and each window's KLayout 0.4 GB. The top's placement and first route of another run shared two of its
+cores for most of that time. At ``-j 2`` the DRC of run top 11 ended 252 minutes into its whole run.
+
 Earlier rebuild
 ---------------
 
