@@ -198,6 +198,54 @@ in a folder of its own, cores 0 to 5, from 20:13): 4,420 s, 560 windows, ``PASS`
 4 GB and each window's KLayout 0.4 GB. The top's placement and first route of another run shared two of its
 cores for most of that time. At ``-j 2`` the DRC of run top 11 ended 252 minutes into its whole run.
 
+The top rebuilt on views with slew limits (run "top 17")
+--------------------------------------------------------
+
+Flat timing of run top 16 showed 570 pins over the slew limit at the tile inputs, which neither level's sign-off
+saw (``runs/tile_pin_slew.rst``). The tile views now carry the limit on their inputs and tabulate setup and hold
+over the pin's slew. Since the views feed the top's synthesis, the top was rebuilt from synthesis in a fresh clone
+of commit ``f8f9c1b`` from 20:21, on the tile of run "tile 9" (its databases and stamped sign-off copied in, so
+that ``make signoff`` kept them), with the later commits up to ``01bde02`` pulled in before the stages that they
+change. This is run "top 17". Like top 16 it is not a clean run.
+
+.. code-block:: text
+
+   Stage                 Start (UTC)  End (UTC)  Minutes  Status
+   top-synth             20:23:45     20:24:44    1.0     ok     (five models a corner for each tile view)
+   top-floorplan         20:24:44     20:26:02    1.3     ok
+   top-place             20:26:02     20:34:38    8.6     ok     repair_design: 379 buffers in 301 nets (102 in 43)
+   top-cts               20:39:18     20:45:33    6.2     ok     11 threads; 9,322 hold buffers
+   top-grt               20:45:33     20:59:19   13.8     ok     685 hold buffers; 0 overflow
+   top-route             20:59:19     21:46:21   47.0     ok     11 threads, 0 violations
+   top-eco-extraction    21:46:21     21:47:58    1.6     ok
+   top-eco               21:47:58     21:49:37    1.6     ok     1,741 cells added, 32 resized
+   top-unroute           21:49:38     21:49:52    0.2     ok
+   top-reroute-grt       21:49:52     21:52:28    2.6     ok
+   top-reroute-drt       21:52:28     22:29:49   37.4     ok     14 threads, 0 violations
+   top-slew-extraction   22:29:49     22:31:18    1.5     ok
+   top-slew-eco          22:31:18     23:04:16   33.0     ok     8 cells added, 2 resized; every net routed again
+   top-finish            23:04:16     23:14:56   10.7     ok
+
+The top's layout took 171 minutes from synthesis to GDS. With the tile's 64 minutes ahead of the top's tree, a
+clean ``make signoff`` would reach the top's GDS in about 3 hours 45 minutes.
+
+.. code-block:: text
+
+   Sign-off's extraction of           SS setup   SS hold   FF hold   Pins over 320 ps
+   the first route (before the ECO)    -5.59     -77.21    -58.65    86 (repair_design's count)
+   the ECO session, after repair      +42.11     +22.69    +20.00    (estimates for new nets)
+   the second route                    -3.55     +22.66    +11.61    11, up to 361.0 ps (u_tile3/fb_data[33])
+
+The tree step could not repair one setup path, the scan link from ``scan_in[7]`` across the die to
+``u_tile7/scan_in[0]`` (-18.3 ps after the tree, -22.2 ps after global route, on estimates); the ECO met it. The
+second route lost 45.7 ps of setup against the ECO session, on the ``m_axis_tdata`` registers behind
+``m_axis_tready``, where runs top 15 and 16 lost 29 and 25 ps. The slew round of this run repaired slew alone
+(margins of -100 ps for setup and hold), added 8 buffers and resized 2 drivers, and routed all 41,608 signal nets
+again on the kept global routes: 0 violations after about 30 minutes, where the incremental route of runs top 15
+and 16 had worked over the whole die and stalled. Commit ``40d3d48`` makes that round repair setup to 20 ps by
+resizing and hold to 10 ps as well. The final database holds 11,663 instances named holdN (run top 15: 12,487
+before its slew round).
+
 Earlier rebuild
 ---------------
 

@@ -16,29 +16,26 @@ mesh.
 ## Status
 
 Not signed off as a whole. The design counts as signed off when one `make signoff` run from a clean checkout
-gives `SIGNOFF PASS` at both levels and the project's scripts pass on the same databases. The latest such run,
-of commit `b7c87ec` in a fresh clone from 12:50 UTC on 2026-12-25 (`runs/rebuild.rst`; its tile is run "tile 9",
-its top run "top 15"), gave:
+gives `SIGNOFF PASS` at both levels and the project's scripts pass on the same databases. That has not happened.
 
-- Tile: `SIGNOFF PASS, 26 checks` with `--record`, figures identical to run "tile 8" (so `runs/signoff.csv` is
-  unchanged), and every project script passed (fanout, stage balance, SLVT, floorplan, four-state reset, scan
-  shift). The release run `signoff run --release` on the same databases passed 28 checks, the six planted
-  faults of the tile's own checks among them (`runs/release.rst`).
-- Top: first route, ECO repair without a route, and one route of the ECO's placement (0 violations), done 4
-  hours after the start; on sign-off's own extraction of that route, setup +17.0 ps and hold +11.5 ps at SS and
-  hold +6.8 ps at FF, with 6 pins over the slew limit. The slew round that repairs them routes its changed nets
-  incrementally, and that route stalled at 62 violations (metal spacing and shorts against the rails) after 60
-  iterations, so this top cannot pass sign-off's routing checks. Its whole sign-off run and scripts were not run.
-  Flat timing of the routed top before the slew round passes at SS and FF in `func` (setup +4.6 ps, hold +6.8 ps).
+- Tile: the clean rebuild of commit `b7c87ec` (run "tile 9", `runs/rebuild.rst`) gave `SIGNOFF PASS, 26 checks`
+  with `--record`, figures identical to run "tile 8", and every project script passed. Its release run passed 28
+  checks, the six planted faults of the tile's own checks among them (`runs/release.rst`).
+- Top: flat timing of the rebuilt top found 729 pins over the 320 ps slew limit at SS, nearly all of them the first
+  cell behind a tile input at the end of a long feeder net (up to 940 ps). The tile views had no slew limit on
+  their inputs and gave setup at an ideal edge, so neither level's sign-off saw them (`runs/tile_pin_slew.rst`).
+  Every earlier top, run "top 11" with its whole `SIGNOFF PASS` among them, was built and judged on such views.
+  The views now carry the limit and tabulate setup and hold over the pin's slew, and flat timing fails on any
+  slew miss.
+- Run "top 17" is the top rebuilt on those views, on the tile of run tile 9, in a clone of commit `f8f9c1b`
+  with later flow commits pulled in (`runs/rebuild.rst`). TOP17_RESULT
 
-The whole `make signoff` therefore did not end in one session. It took 324 minutes to the top's GDS, and with the
-top's sign-off takes about seven hours or more on this machine, above the aim of six: three whole-die detailed
-routes carry the top's layout (64.6 min, 79.0 min, and the slew round's route of 6 nets, 74 min with 62 violations
-left), and the top's sign-off took 253 minutes at `-j 2` in run top 11 (`runs/rebuild.rst`, section "Time").
+A clean `make signoff` of the present flow should reach the top's GDS in about 3 hours 45 minutes (tile 64
+minutes, top 156 minutes after it in run top 17) and end about 90 minutes later: the top's DRC at `-j 6` took 74
+minutes alone. That is within the aim of six hours but has not been run.
 
-The top with a whole `SIGNOFF PASS` remains run "top 11" after its slew round (`SIGNOFF PASS, 29 checks`), which was
-assembled from several runs of an earlier flow (`runs/signoff.rst`). The figures in the table below are from
-runs tile 8 and top 11 unless a row names run tile 9 or top 15; tile 9 gave the same sign-off figures as tile 8.
+The figures in the table below are from runs tile 8 and top 11 unless a row names another run; tile 9 gave the
+same sign-off figures as tile 8. Top 11's figures rest on tile views without input slew limits.
 
 The RTL is frozen at commit `aba7718` (`runs/rtl_freeze.rst`, with the outlines of both levels as built: tile
 131.76 x 131.76 um, top 695 x 400 um, the die area goals of the specification).
@@ -61,37 +58,29 @@ The RTL is frozen at commit `aba7718` (`runs/rtl_freeze.rst`, with the outlines 
 | Top setup at SS, TT and FF, routed | no violation | met, +41.3 ps | top 11 after its slew round |
 | Top hold at SS, TT and FF, routed | no violation | met, +7.2 ps | top 11 after its slew round |
 | Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | pass | top 11 after its slew round |
-| Top max slew and capacitance at SS | 320 ps, 23.04 fF | pass (352.7 ps on 8 pins before the slew round) | top 11 after its slew round |
+| Top max slew and capacitance at SS | 320 ps, 23.04 fF | pass on the top's own pins; the tile inputs were not checked, and flat timing of a top of the same flow found 729 over the limit | top 11 after its slew round; top 15 (`runs/tile_pin_slew.rst`) |
 | Top IR drop, static | at most 2% | passes | top 11 after its slew round |
 | Top DRC | no class beyond a stock block's | passes (560 of 2,800 windows drawn) | top 11 after its slew round |
 | Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 after its slew round (gate-level bench again at `042417f`) |
 | Control outputs after reset | never unknown | passes at both levels | tile 8, top 11 after its slew round, `make reset-x` |
 | Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | 5 loads, 8.1%, 0 shapes, floorplan passes | top 11 after its slew round, `make top-reports` |
-| Flat timing across the hierarchy, SS and FF, both modes | no violation | met: setup +9.9 ps, hold +1.9 ps | top 11 after its slew round, `make flat-timing` |
+| Flat timing across the hierarchy, SS and FF, both modes | no violation | met: setup +9.9 ps, hold +1.9 ps, with no slew check at the time | top 11 after its slew round, `make flat-timing` |
 | Scan shift through every chain, both levels | no broken chain | 2 of 2 tile chains, 10 of 10 top chains | tile 8, top 11 after its slew round, `make scan-shift` |
 | Sign-off at both levels | SIGNOFF PASS | tile `SIGNOFF PASS`; top `SIGNOFF PASS, 29 checks` | tile 8, top 11 after its slew round |
 
-Open items stand in the run records; `signoff/pending` is empty, since no sign-off check failed. Still open:
+Open items stand in the run records; `signoff/pending` is empty, since no sign-off check of a whole run has failed
+on a limit that misstates the specification. Still open:
 
-- The design is not signed off by one clean run: the clean rebuild of `b7c87ec` signed off the tile (and passed
-  its release run), but its top's slew round left 62 routing violations and the top was not signed off
-  (`runs/rebuild.rst`). Release 1.0 is not complete for the top (`runs/release.rst`).
-- The slew round's incremental detailed route is not reliable: in run top 15 it first stopped on a pin without
-  an access point (DRT-1231) and then stalled at 62 violations; each of its iterations covers the whole die.
-- A whole `make signoff` takes about seven hours or more on this machine (324 minutes to the top's GDS). The
-  largest cuts left: repair slew in the ECO round, so that the route of its placement needs no slew round, whose
-  route of a few nets runs whole-die iterations; and an ECO on an estimate close enough to sign-off's extraction
-  to drop the first route.
-- The top's sign-off at `-j 6` with the layout-only scripts beside it (`make signoff-top`, commit `b7c87ec`) has
-  not been seen to run; at `-j 2` a whole top run took 253 minutes and peaked at 46.6 of 47 GB.
-- Setup into the tiles at SS reads +4.6 ps in flat timing and +109.8 ps with the tiles' views on the same routed
-  top (run top 15 before its slew round); hold across the boundary agrees within 2.2 ps at FF. Cause not
-  examined (`runs/rebuild.rst`).
-- The top's tree is balanced at SS alone and carries 12,487 hold buffers in run top 15 (9,234 after the tree,
-  636 at global route, 2,641 cells in the ECO); the plan's saving (review row R10) is not met in effect
+- The design is not signed off by one clean run. Release 1.0 is complete for the tile only (`runs/release.rst`).
+- No top built on views with input slew limits has a whole `SIGNOFF PASS` yet (run top 17 above).
+- The final ECO round's setup and hold repair (commit `40d3d48`) has not been seen to run.
+- The tile's own sign-off times its inputs from a BUFx4 at an ideal edge, not at the 320 ps that the top may
+  deliver; the views cover the top's side (`runs/tile_pin_slew.rst`).
+- The top's tree is balanced at SS alone and carries 11,663 hold buffers in run top 17 (9,322 after the tree,
+  685 at global route, 608 in the ECO); the plan's saving (review row R10) is not met in effect
   (`runs/top_route_6.rst`). No new tree was tried after runs top 12 to 14.
-- CI passed in 24.7 minutes on commit `52686a8`, against an aim of 20; the mutant check's proof sessions of the
-  whole top set it. Its one attempt at a cure (`MUTANT_JOBS = 7`) has no CI figure yet (`runs/ci.rst`).
+- CI passed in 26.6 minutes on commit `cccc0be`, against an aim of 20. The mutant check's two proof sessions of the
+  whole top set it, and seven jobs for its mutant runs did not cure it (`runs/ci.rst`).
 - Twelve mutants, six at each level, survive with no test. Two of them (tile 23, top 18) are proved
   equivalent at their level's ports by `make equivalence` (`tests/equivalence/README.rst`). For the other ten,
   `runs/signoff.rst` gives the reason why no port shows them, from the RTL and from traces, not from a proof.
@@ -122,7 +111,7 @@ streams it passed in 25.6 minutes in a clean clone here (`runs/ci.rst`). `.ci/ru
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow stages in `build/bc7e_tile` |
 | `make top-place`, `top-cts`, `top-grt`, `top-route` | top flow stages in `build/bc7e_top`; synthesis and placement take the placed tile's views, the later stages those of `TILE_VIEW_STAGE` (`final` takes the routed tile's); `make top-final` finishes the first route for a look, and `make signoff` does not call it |
 | `make top-eco` | the routed top's ECO: sign-off's SS and FF extraction of the first route, clock drivers made stronger where their nets are slow, slew, setup and hold repair and legalization; it writes the placement as `5_4_eco.odb` and routes nothing |
-| `make top-reroute`, `make top-final-eco` | the ECO's placement routed once from the start in `build/bc7e_top_final`, then a round on sign-off's extraction that repairs slew alone and routes only what it changed, and the final stage; sign-off, the reports and the hand-off read that folder |
+| `make top-reroute`, `make top-final-eco` | the ECO's placement routed once from the start in `build/bc7e_top_final`, then a round on sign-off's extraction that repairs slew, setup by resizing and hold, and where it changed a cell routes every net again on the kept global routes, and the final stage; sign-off, the reports and the hand-off read that folder |
 | `make top-clock-fit` | clock arrivals of the routed top from sign-off's extraction against the placement estimate (`scripts/reports/clock_arrivals.tcl`, `clock_fit.py`) |
 | `make tile-checks`, `top-checks` | floorplan, scan and SLVT checks on the placed levels |
 | `make reports` | fanout, refit stage-balance, SLVT, floorplan and routed-wire reports on the routed levels |
@@ -130,7 +119,7 @@ streams it passed in 25.6 minutes in a clean clone here (`runs/ci.rst`). `.ci/ru
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, sign-off's SPEF for each corner, SDC for `func` and `shift` at each corner, the fanout and stage-balance reports and a README for each level in `build/handoff`, from the existing databases and sign-off runs; builds no flow stage |
 | `make handoff-check` | reads the hand-off views back: LEF and Liberty in OpenROAD through a one-instance wrapper, GDS in KLayout |
 | `make handoff-check-test` | runs the same check on a tile LEF with one pin renamed, which must fail |
-| `make signoff` | rebuilds both levels to GDS and runs `signoff --record` at both levels with the project's scripts (reports, flat timing, four-state reset and scan shift); the top is placed while the tile is routed, and laid out while the tile is signed off; the top's sign-off runs at `-j 6` with its layout-only scripts beside it and flat timing after it; about seven hours, outside CI |
+| `make signoff` | rebuilds both levels to GDS and runs `signoff --record` at both levels with the project's scripts (reports, flat timing, four-state reset and scan shift); the top is placed while the tile is routed, and laid out while the tile is signed off; the top's sign-off runs at `-j 6` with the project's scripts beside it; outside CI |
 | `scripts/stage_report.py build` | the start, end and elapsed time of each stage of `make signoff` (`build/stage_times.tsv`) and of each flow step |
 
 The sign-off command `signoff` is a tool that the project needs and does not contain. Only its
