@@ -320,6 +320,10 @@ Known limits and open items
   taps. How the monitor connects has not been designed.
 - The SRAM has no layout and only a typical model, so the top's GDS is incomplete where the SRAMs stand and its
   SRAM timing, power and drop are estimates.
+- The top of run "top 11", whose figures this guide gives, was built on tile models without input slew limits,
+  and flat timing of a top of the same flow found 729 pins over the 320 ps limit behind the tile inputs
+  (run record "Slew at the tile inputs"). The later top of run "top 17", built on the present models, left 2 pins
+  over the limit (332 and 334 ps) and is not signed off.
 - Hold margins are thin. The view-based run reads +7.2 ps at FF and flat timing +1.9 ps. The top's tree is
   balanced at SS alone, and the final database of run "top 11" holds 11,937 hold buffers (run record
   "Top tree, sixth").

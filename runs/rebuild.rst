@@ -246,6 +246,62 @@ and 16 had worked over the whole die and stalled. Commit ``40d3d48`` makes that 
 resizing and hold to 10 ps as well. The final database holds 11,663 instances named holdN (run top 15: 12,487
 before its slew round).
 
+``make signoff`` then ran the top's whole sign-off (``signoff run signoff/bc7e_top.toml -j 6 --record`` under
+``scripts/oom_guard.py``) from 23:15, with the project's scripts beside it after 25 minutes. In its first
+minutes the kernel stopped one of the mutant check's two proof sessions (Yosys at about 15 GB), as the guard intends.
+The checks as they ended:
+
+.. code-block:: text
+
+   PASS  size, structure, design, equiv, placement, grid, bench (16 of 16), parasitics, slack (42 of 42),
+         crossings, corners, rtl, coverage, power, clocks, constrained, exceptions, macros, sdc,
+         gatesim (24 of 24), lvs, ir, routing (31.6 min), mutants (38.1 min)
+   FAIL  electrical   slew/func/SS and slew/shift/SS: 2 pins over; worst place13040/A 0.3344 ns,
+                      u_tile2/fb_data[83] 0.3321 ns (at most 0.32)
+   PASS  drc (560 of 2,800 windows, 82.8 min), levels, goals
+   N/A   lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL bc7e_top (not signed off): 27 passed; failed: electrical
+
+The whole run took 82.9 minutes (23:15:02 to 00:37:56) at ``-j 6`` with the scripts beside it, against 253
+minutes at ``-j 2`` in run top 11. ``--record`` wrote the run's figures to the clone's ``runs/signoff.csv``,
+which is not committed, since the run failed.
+
+Sign-off's timing of this top: setup +1.5 ps at SS, +129.7 ps at TT and +203.6 ps at FF; hold +21.9 ps at SS,
++15.5 ps at TT and +11.5 ps at FF (``func``; ``shift`` gives the same hold and more than 6 ns of setup). The two
+slew misses are pins that the slew round's route of every net moved over the limit; the round had repaired only
+pins above 304 ps. The tile input among them is now checked at all, which no earlier top was.
+
+The project's scripts on the same database:
+
+.. code-block:: text
+
+   top-reports      fanout PASS (5 loads against 24), SLVT 8.1%, routed wires PASS (0 shapes below M6 over
+                    the tiles or in the keep-out), floorplan PASS
+   reset-x-top      PASS (0 unknown control outputs after reset)
+   flat timing      Mode   Corner  Setup WNS  Hold WNS  In setup  In hold  Out setup  Out hold  Slew misses  Result
+                    func   slow       1.5       18.3      43.0     63.2     140.0      28.3        2         FAIL
+                    func   fast     203.6        8.2     330.7      8.3     347.3      11.3        0         PASS
+                    shift  slow    6294.2       18.3    6300.4     63.2    6294.2      28.3        2         FAIL
+                    shift  fast    6484.9        8.2    6484.9      8.3    6501.5      11.3        0         PASS
+   scan-shift-top   not ended: compiled in 1,421 s, 4,096 of 11,360 shift cycles simulated when the run was
+                    stopped at 00:38 to end the working session, so no verdict
+
+``scripts/reports/boundary_views.tcl`` on the same database and sign-off's extraction, with the tiles as their
+views, against the flat sessions above:
+
+.. code-block:: text
+
+   Corner  Side, check    Views   Flat
+   FF      into, hold      12.9    8.3
+   FF      out of, hold    13.4   11.3
+   SS      into, setup     58.8   43.0
+   SS      into, hold      72.1   63.2
+   SS      out of, setup  136.2  140.0
+
+At FF the views read hold into the tiles 4.6 ps better than flat timing and out of them 2.1 ps better, both
+positive. At SS the views now read setup into the tiles 15.8 ps better than flat timing, against 105 ps with the
+views of run top 15.
+
 Earlier rebuild
 ---------------
 

@@ -349,3 +349,14 @@ that the stage was not reached.
      - 0 routing violations after the second route; flat timing 570 pins over the slew limit
      - -
      - Rebuild from a clean checkout; Slew at the tile inputs
+   * - top 17
+     - top
+     - as top 16, rebuilt from synthesis on tile views with input slew limits and constraint tables (commits ``f8f9c1b`` to ``01bde02``), on tile 9
+     - GDS; whole sign-off run at ``-j 6`` (see the record)
+     - +1.5 (sign-off)
+     - 0
+     - met, +11.5 ps at FF, +21.9 ps at SS (sign-off); 9,322 hold buffers after the tree, 11,663 in all
+     - 0
+     - 0 routing violations; sign-off's electrical check failed on 2 pins over the slew limit (334.4 and 332.1 ps)
+     - -
+     - Rebuild from a clean checkout (run top 17); Slew at the tile inputs

@@ -10,7 +10,7 @@ registers. `LANES` is 1, so the array encodes a block every 48 cycles.
 ![Routed tile](runs/bc7e_tile_route.png)
 
 The picture shows the routed tile of run "tile 8" in `runs/runs.rst`, with its pins on the south (spine)
-edge. `runs/bc7e_top_route.png` shows the final top (run "top 11" after its slew round), under its M8 and M9
+edge. `runs/bc7e_top_route.png` shows the top of run "top 17", which is not signed off, under its M8 and M9
 mesh.
 
 ## Status
@@ -28,11 +28,17 @@ gives `SIGNOFF PASS` at both levels and the project's scripts pass on the same d
   The views now carry the limit and tabulate setup and hold over the pin's slew, and flat timing fails on any
   slew miss.
 - Run "top 17" is the top rebuilt on those views, on the tile of run tile 9, in a clone of commit `f8f9c1b`
-  with later flow commits pulled in (`runs/rebuild.rst`). TOP17_RESULT
+  with later flow commits pulled in (`runs/rebuild.rst`). Its whole sign-off run at `-j 6` failed the electrical
+  check on 2 pins over the slew limit (334.4 and 332.1 ps), which the last ECO round's route of every net had
+  moved over. Setup (+1.5 ps at SS) and hold (+11.5 ps at FF) pass, and so do LVS, IR drop, the routing check,
+  the gate-level bench, the mutants and DRC (`SIGNOFF FAIL`, 27 checks passed). The run took 83 minutes. Flat timing agrees: 2 slew misses at SS, none at FF, and hold
+  across the tile boundary at FF within 4.6 ps of the view-based top, both positive. Commits `40d3d48` and
+  `028bd62` make that round repair slew to 15% under the limit and setup to 20 ps, which has not been run.
 
 A clean `make signoff` of the present flow should reach the top's GDS in about 3 hours 45 minutes (tile 64
-minutes, top 156 minutes after it in run top 17) and end about 90 minutes later: the top's DRC at `-j 6` took 74
-minutes alone. That is within the aim of six hours but has not been run.
+minutes, top 156 minutes after it in run top 17) and end about 85 minutes later, as the top's whole sign-off of
+run top 17 did at `-j 6`. That is within the aim of six hours but has not been run. The top's scan shift
+simulation of run top 17 had not ended when that run was stopped.
 
 The figures in the table below are from runs tile 8 and top 11 unless a row names another run; tile 9 gave the
 same sign-off figures as tile 8. Top 11's figures rest on tile views without input slew limits.
