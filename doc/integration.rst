@@ -322,9 +322,12 @@ Known limits and open items
   SRAM timing, power and drop are estimates.
 - The top of run "top 11", whose figures this guide gives, was built on tile models without input slew limits,
   and flat timing of a top of the same flow found 729 pins over the 320 ps limit behind the tile inputs
-  (run record "Slew at the tile inputs"). The later top of run "top 17", built on the present models, left 2 pins
-  over the limit (332 and 334 ps) and is not signed off.
-- Hold margins are thin. The view-based run reads +7.2 ps at FF and flat timing +1.9 ps. The top's tree is
+  (run record "Slew at the tile inputs"). The top of the run of record, run "top 18" of commit ``fe86644``
+  (run record "Rebuild from a clean checkout"), built on the present models, left 3 pins over the limit at SS
+  (up to 324.5 ps, on two long feeder nets to tile inputs) and is not signed off. Its other sign-off checks
+  passed: setup +32.7 ps at SS, hold +11.5 ps at FF.
+- Hold margins are thin. The view-based run reads +7.2 ps at FF and flat timing +1.9 ps (run "top 11"); run
+  "top 18" reads +11.5 ps and +8.2 ps, with 11,663 hold buffers. The top's tree is
   balanced at SS alone, and the final database of run "top 11" holds 11,937 hold buffers (run record
   "Top tree, sixth").
 - DRC ran on a drawn sample of windows: 560 of the top's 2,800 (run "top 11" after its slew round) and 40 of the
@@ -332,8 +335,8 @@ Known limits and open items
 - Antennas were not checked at either level. The sign-off command reports the check as not applicable.
 - The kit has no LVS deck. LVS traced metal and vias to the cells' pins and extracted no device, and inside the
   top it traced each tile to its pins only.
-- ``make signoff`` from a clean checkout has rebuilt the tile exactly and the top through its ECO round's
-  repair, but has not been seen to run through the top's second route, slew round and sign-off (run record
+- ``make signoff`` from a clean checkout of commit ``fe86644`` ran through both levels and both sign-off runs in
+  6 hours 10 minutes (01:09:14 to 07:19:06): ``SIGNOFF PASS`` for the tile, ``SIGNOFF FAIL`` for the top on the 3 slew pins above (run record
   "Rebuild from a clean checkout").
 - The top was timed at sign-off with tile views written from the flow's extraction, which reads the tile's
   hold requirement at FF 5.6 ps lower than sign-off's extraction does (see `Hand-off views`_).

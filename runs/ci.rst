@@ -71,3 +71,9 @@ It can shorten only the part after the two proof sessions of the whole top, whic
 was running the clean rebuild of ``runs/rebuild.rst`` (21 to 25 GB in each detailed route). The CI run on commit ``cccc0be``, which holds it, passed in 1,597 s (26.6 minutes), so seven jobs did not bring the
 check under the aim. CI stays over its aim of 20 minutes, and the cause is unchanged: the mutant check's two proof
 sessions of the whole top, which run for about 14 minutes before any mutant is tried.
+
+The CI runs of the landings since then passed as well, the last one, on commit ``fe86644``, in 1,749 s (29.2
+minutes). No ``.ci/run`` was timed here on that commit, so its parts were not measured. The mutant check and its
+configuration have not changed since ``cccc0be``; the layout stream has, since the tile's views are now written
+as five models a corner (``runs/tile_pin_slew.rst``), which took about 1.3 minutes a corner on the routed tile.
+Which stream set the 29.2 minutes is therefore not known.

@@ -2,6 +2,209 @@
 Rebuild from a clean checkout
 =============================
 
+Run of record: commit fe86644 (runs "tile 10" and "top 18")
+-----------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``fe86644`` on this machine (15 cores, 47 GB), with an empty
+``build/``, from 01:09 UTC on 2026-12-26. In this record its tile is run "tile 10" and its top run "top 18".
+Every stage wrote its time to ``build/stage_times.tsv``; the table below is ``scripts/stage_report.py``'s output
+on that file, cut to what this record needs. Memory in use was sampled every 30 s by a shell loop outside the
+project. Nothing in the clone was changed while the run went on.
+
+.. code-block:: text
+
+   Stage                 Start (UTC)  End (UTC)  Minutes  Status
+   tile-place            01:09:14     01:24:39   15.4     ok
+   top-synth             01:27:23     01:28:35   1.2      ok
+   tile-cts              01:24:39     01:29:05   4.4      ok
+   top-floorplan         01:28:35     01:30:04   1.5      ok
+   top-place             01:30:04     01:37:04   7.0      ok
+   tile-grt              01:29:05     01:39:45   10.7     ok
+   tile-route            01:39:45     02:14:19   34.6     ok
+   tile-finish           02:14:20     02:19:00   4.7      ok
+   top-cts               02:23:38     02:30:08   6.5      ok
+   top-grt               02:30:08     02:43:59   13.8     ok
+   signoff-tile          02:19:04     03:17:29   58.4     ok
+   tile-fanout           03:17:30     03:17:33   0.1      ok
+   tile-stage-balance    03:17:33     03:19:33   2.0      ok
+   reset-x-tile          03:19:33     03:19:51   0.3      ok
+   scan-shift-tile       03:19:51     03:27:10   7.3      ok
+   tile-slvt             03:27:10     03:27:14   0.1      ok
+   tile-floorplan-check  03:27:14     03:27:31   0.3      ok
+   top-route             02:43:59     03:33:37   49.6     ok
+   top-eco-extraction    03:33:37     03:35:20   1.7      ok
+   top-eco               03:35:20     03:37:28   2.1      ok
+   top-unroute           03:37:29     03:37:48   0.3      ok
+   top-reroute-grt       03:37:48     03:41:32   3.7      ok
+   top-reroute-drt       03:41:32     04:31:39   50.1     ok
+   top-slew-extraction   04:31:39     04:33:28   1.8      ok
+   tile-handoff-slow     04:44:29     04:46:07   1.6      ok
+   tile-handoff-typical  04:46:08     04:47:49   1.7      ok
+   tile-handoff-fast     04:47:49     04:49:36   1.8      ok
+   tile-fanout           04:49:36     04:49:40   0.1      ok
+   tile-stage-balance    04:49:40     04:51:50   2.2      ok
+   top-slew-eco          04:33:28     05:19:22   45.9     ok
+   top-finish            05:19:22     05:34:30   15.1     ok
+   top-fanout            05:59:38     05:59:44   0.1      ok
+   top-routed-wires      05:59:44     06:00:42   1.0      ok
+   top-slvt              06:00:42     06:00:46   0.1      ok
+   top-floorplan-check   06:00:46     06:00:55   0.1      ok
+   reset-x-top           05:59:38     06:02:40   3.0      ok
+   flat-timing           05:59:38     06:30:44   31.1     exit 1
+   signoff-top           05:34:39     07:18:25   103.8    exit 1
+   scan-shift-top        05:59:38     07:19:06   79.5     ok
+
+The tile-handoff rows and the second tile-fanout and tile-stage-balance rows are ``make tile-handoff``, run by hand
+in the clone after the tile's release run (``runs/release.rst``); ``make signoff`` does not call it. The tile's
+release run itself (03:27 to 04:43, cores 0 to 3) is not a stage and has no row. ``flat-timing`` and
+``signoff-top`` end with exit status 1: flat timing fails at SS and the top's sign-off fails (below).
+
+Duration: 6 hours 10 minutes (01:09:14 to 07:19:06), against the aim of six hours. The top's sign-off took
+103.8 minutes (82.9 in run top 17, with the same ``-j 6``), and the top's scan shift, beside it, ended 41 s
+after it. The tile's release run and hand-off, run by hand on cores 0 to 3 while the top's second route and
+final round ran on cores 1 to 14, slowed those two routes (50.1 and 45.9 minutes, against 37.4 and 33.0 in run
+top 17).
+
+Tile
+~~~~
+
+The tile reached GDS in 69.8 minutes (01:09 to 02:19), 6 minutes more than run tile 9, since placement, the tree
+and global route shared cores with the top's placement. Its whole sign-off run (``signoff run
+signoff/bc7e_tile.toml -j 3 --record`` on cores 0 to 3, beside the top's layout) took 58.4 minutes and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS bc7e_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The figures equal those of runs tile 8 and tile 9 (the tile's inputs are unchanged since ``b7c87ec``): 73,582
+synthesized cells, die 17,361 um2 (goal 17,361), 21.07 mW, worst setup +20.3 ps at SS and worst hold +8.2 ps at
+FF over SS, TT and FF in both modes, 0 DRC and router violations, IR drop 0.27%.
+
+The project's scripts on the same databases (``make tile-scripts``, 10 minutes): fanout PASS (17 loads against
+24), stage balance PASS (every refit stage between 516.9 and 892.8 ps), four-state reset PASS (0 unknown
+samples), scan shift PASS (2 of 2 chains), SLVT share PASS, floorplan check PASS (408 signal pins on the south
+edge, 2 chains of 4,333 flops, utilization 59.39% at the floorplan).
+
+Top
+~~~
+
+The top's stages up to the ECO gave the same counts and slacks as run top 17, whose inputs they share: 9,322 hold
+buffers after the tree (5,297 endpoints under the margin), 685 at global route (565 endpoints), and in the ECO
+on sign-off's extraction of the first route SS setup -5.59 ps, SS hold -77.21 ps and FF hold -58.65 ps before
+repair, 1,741 cells added and 32 resized.
+
+.. code-block:: text
+
+   Sign-off's extraction of           SS setup   SS hold   FF hold   Pins over 320 ps
+   the first route (before the ECO)    -5.59     -77.21    -58.65
+   the ECO session, after repair      +42.11     +22.69    +20.00    (estimates for new nets)
+   the second route                    -3.55     +22.66    +11.61    11, up to 361.0 ps
+   the final round, after repair      +32.92     +22.66    +11.61    (estimates for new nets)
+
+The route of the ECO's placement took 50.1 minutes at 14 threads (37.4 in run top 17): the tile's release run
+shared cores 1 to 3 with it from 03:27. The second route's figures equal run top 17's.
+
+The final ECO round of commit ``028bd62`` (``make top-final-eco``) ran for the first time here. On sign-off's
+extraction of the second route, ``repair_design`` at a slew margin of 15% found 53 slew violations and inserted
+43 buffers in 53 nets; the drive rounds to 272 ps made 14 drivers stronger and left 2 pins behind BUFx24
+drivers (``wire26542``, ``wire26543``) that have no stronger buffer; setup repair by resizing took the worst
+setup at SS from -3.55 to +32.92 ps (22 cells resized, 18 of them to a faster Vt); hold needed nothing. The round
+then took the wires off every signal net and routed all of them again on the kept global routes: 0 violations,
+45.9 minutes at 14 threads. The final stage took 15.1 minutes. The final database holds 11,663 instances named
+holdN, as in run top 17.
+
+``make signoff`` then ran the top's whole sign-off (``signoff run signoff/bc7e_top.toml -j 6 --record`` under
+``scripts/oom_guard.py``) from 05:34, with the project's scripts beside it after 25 minutes. The checks as they
+ended:
+
+.. code-block:: text
+
+   PASS  size, crossings, structure, design, equiv, grid, parasitics, bench (16 of 16), rtl, slack (42 of 42),
+         corners, placement, clocks, exceptions, constrained, sdc, power, macros, coverage, gatesim (24 of 24),
+         lvs, ir, routing, mutants, drc (560 of 2,800 windows), levels, goals
+   FAIL  electrical   slew/func/SS and slew/shift/SS: 3 pins over; worst place13767/A 0.3245 ns,
+                      u_tile6/fb_data[53] 0.3231 ns (at most 0.32); u_tile3/fb_data[2] 0.3212 ns in max_slew.rpt
+   N/A   lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL bc7e_top (not signed off): 27 passed; failed: electrical
+
+Sign-off's timing of this top: setup +32.7 ps at SS, +151.3 ps at TT and +211.8 ps at FF; hold +22.0 ps at SS,
++15.7 ps at TT and +11.5 ps at FF (``func``; ``shift`` gives the same hold and more than 6.2 ns of setup). The
+final round's setup repair held through its route: +32.7 ps against +32.9 ps on the round's estimate and +1.5 ps
+in run top 17. The mutant check passed at 86.7% of all (26 of 30) and 85% of control (17 of 20), with 7 survivors (9, 12, 16,
+18, 90, 102, 108). In the run's first minutes the kernel stopped the check's equivalence proof (Yosys, exit -9),
+as ``scripts/oom_guard.py`` intends, so no survivor was tried for equivalence. Survivor 12 (``rtl/bc7e_pkg.sv:47``,
+``stage9_ctx[5]`` stuck at 0 in ``!ctx.mode5``) is not among the survivors of earlier runs in ``runs/signoff.rst``;
+no test or reason for it was worked out. Memory in use peaked at 42.1 GB at 05:44. ``--record`` wrote the run's figures to the clone's ``runs/signoff.csv``, which is not committed,
+since the run failed.
+
+The project's scripts on the same database, beside the sign-off run:
+
+.. code-block:: text
+
+   top-reports      fanout PASS (5 loads against 24), SLVT 8.1%, routed wires PASS (0 shapes below M6 over
+                    the tiles, 0 in the keep-out), floorplan PASS
+   reset-x-top      PASS (0 unknown samples)
+   flat timing      Mode   Corner  Setup WNS  Hold WNS  In setup  In hold  Out setup  Out hold  Slew misses  Result
+                    func   slow       26.5      18.3      37.8     62.4     133.4      32.2        3         FAIL
+                    func   fast      211.8       8.2     340.9      8.2     341.7      13.5        0         PASS
+                    shift  slow    6287.6       18.3    6311.3     62.4    6287.6      32.2        3         FAIL
+                    shift  fast      PASS (0 slew misses)
+   scan-shift-top   PASS, 10 of 10 chains (translation 1,123 s, compilation 1,993 s)
+   tile scripts     as above, all PASS
+
+``scripts/reports/boundary_views.tcl`` on the same database and sign-off's extraction, with the tiles as their
+views, against the flat sessions:
+
+.. code-block:: text
+
+   Corner  Side, check    Views   Flat
+   FF      into, hold      12.7    8.2
+   FF      out of, hold    15.7   13.5
+   SS      into, setup     53.6   37.8
+   SS      into, hold      71.4   62.4
+   SS      out of, setup  129.6  133.4
+
+At FF the views read hold into the tiles 4.5 ps better than flat timing and out of them 2.2 ps better, both
+positive.
+
+The three slew misses, read in OpenSTA on the final database with sign-off's SS extraction and effective SDC
+(``report_net`` and ``report_checks -fields {slew cap}``, by hand in the clone):
+
+.. code-block:: text
+
+   Pin                   Slew (ps)  Net       Driver                    Net capacitance  Slew at the driver
+   place13767/A          324.5      net29018  wire29019 BUFx2, new      29.1 fF (27.8 of wire, 132 um across)  195.8
+   u_tile6/fb_data[53]   323.1      net29018  (the same net)
+   u_tile3/fb_data[2]    321.2      net12795  place12796 BUFx6f         43.5 fF (41.6 of wire, 176 um across)   45.6 (fall)
+
+``wire29019`` is one of the 43 buffers that the final round's ``repair_design`` inserted; it is not in the
+second route's database. The round judges a net that it creates with no wire at all (OpenROAD warns
+EST-0027, "no estimated parasitics, using wire load models"), so a BUFx2 looked strong enough for a net of
+132 um. Routed, its own output slew is 195.8 ps and the wire adds the rest. ``net12795`` was not changed by the
+round: a BUFx6f drives 176 um of wire to two tile inputs, and the slew at its far end is the wire's own (45.6 ps
+at the driver); a stronger driver does not make the wire faster. Its slew on the second route, before the round, was not read. The round's drive rounds make drivers stronger and insert no buffer along a wire. What would remove
+both kinds of miss: a buffer at mid-length on each long feeder net to the tiles, placed before the first route,
+and a wire estimate for every net that an ECO round creates. Neither was tried.
+
+How far the placement estimate of such nets is off was measured on the same run's databases: the slew at each of
+the 2,147 signal inputs of the tiles, once in the placed top (``3_place.odb`` with ``estimate_parasitics
+-placement``, the flow's wire model) and once in the final top with sign-off's SS extraction, both in OpenSTA at
+SS (by hand, not a project script):
+
+.. code-block:: text
+
+   pins estimated over 100 ps                      1,185
+   routed slew / estimated slew over those pins    median 1.04, 90th percentile 1.44, largest 2.10
+   pins over 272 / 300 / 320 ps, routed            18 / 8 / 2 (the third slew miss is a cell input)
+   largest routed, with its placement estimate     u_tile6/fb_data[53] 323.1 (253.9), u_tile3/fb_data[2] 321.2
+                                                   (244.6), u_tile3/fb_data[56] 315.8 (152.4)
+
+The error varies from net to net (a pin estimated at 152 ps routed at 316), so a wire model scaled to fit the
+extraction, as ``make top-clock-fit`` does for the clock wires, would not remove it alone.
+
+Earlier rebuild of commit b7c87ec (runs "tile 9" and "top 15") and later runs on it
+-------------------------------------------------------------------------------------
+
 ``make signoff`` ran in a fresh clone of commit ``b7c87ec`` on this machine (15 cores, 47 GB), with an empty
 ``build/``, from 12:50 UTC on 2026-12-25. In this record the rebuild's tile is run "tile 9" and its top run "top
 15". Every stage wrote its time to ``build/stage_times.tsv``; the tables below are ``scripts/stage_report.py``'s
@@ -9,7 +212,7 @@ output on that file and on the flow's step logs, cut to what this record needs. 
 30 s by a shell loop outside the project.
 
 Stages
-------
+~~~~~~
 
 .. code-block:: text
 
@@ -45,7 +248,7 @@ The tile-handoff rows that ``stage_times.tsv`` also holds (15:31 to 15:37) are `
 hand in the same clone after the tile's sign-off (``runs/release.rst``); ``make signoff`` does not call it.
 
 Tile
-----
+~~~~
 
 The tile reached GDS in 63.7 minutes. Its whole sign-off run (``signoff run signoff/bc7e_tile.toml -j 3
 --record``, 64 minutes on cores 0 to 6 beside the top's layout) gave ``SIGNOFF PASS bc7e_tile: 26 passed``, with
@@ -62,7 +265,7 @@ samples), scan shift PASS (2 of 2 chains of 4,333 flops), SLVT share PASS, floor
 on the south edge, 8,666 scan flops on the two chains).
 
 Top
----
+~~~
 
 The top's tree and repairs, from the flow's logs and the ECO sessions of this run:
 
@@ -86,7 +289,7 @@ not examined. The setup slack of the second route at SS, +17.0 ps on sign-off's 
 top 11's +41.3 ps.
 
 Where the run stood
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The slew round's detailed route of 6 changed nets first stopped in its first pass with DRT-1231 (a pin without
 an access point, ``u_collector/m_axis_tdata[126]$_DFFE_PP_/SE``, on a cell that the round did not touch), and
@@ -132,7 +335,7 @@ database. Both pass, but the view-based top overstates the setup margin at the t
 SS. The cause was not examined in this run.
 
 Time
-----
+~~~~
 
 The run's elapsed times, against the aim of six hours for the whole ``make signoff``:
 
@@ -158,7 +361,7 @@ an estimate close enough to sign-off's extraction to drop the first route, which
 estimate to match routed clock nets (``runs/top_route_6.rst``).
 
 The same build resumed at commit a2581e6 (run "top 16")
--------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Commit ``a2581e6`` made two cuts of the top's flow: the ECO's drive rounds repair slew to 256 ps, 80% of the
 limit, so that the route of its placement should need no slew round, and that route takes 14 threads. The
@@ -199,7 +402,7 @@ in a folder of its own, cores 0 to 5, from 20:13): 4,420 s, 560 windows, ``PASS`
 cores for most of that time. At ``-j 2`` the DRC of run top 11 ended 252 minutes into its whole run.
 
 The top rebuilt on views with slew limits (run "top 17")
---------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing of run top 16 showed 570 pins over the slew limit at the tile inputs, which neither level's sign-off
 saw (``runs/tile_pin_slew.rst``). The tile views now carry the limit on their inputs and tabulate setup and hold
@@ -303,7 +506,7 @@ positive. At SS the views now read setup into the tiles 15.8 ps better than flat
 views of run top 15.
 
 Earlier rebuild
----------------
+~~~~~~~~~~~~~~~
 
 A rebuild of commit ``c477077`` matched runs tile 8 and top 11 by SHA-1 through the top's first route and its
 ECO repair, and was stopped in the ECO round's incremental route, which the flow no longer runs.

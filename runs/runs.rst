@@ -360,3 +360,25 @@ that the stage was not reached.
      - 0 routing violations; sign-off's electrical check failed on 2 pins over the slew limit (334.4 and 332.1 ps)
      - -
      - Rebuild from a clean checkout (run top 17); Slew at the tile inputs
+   * - tile 10
+     - tile
+     - as tile 9; clean rebuild of commit ``fe86644`` by ``make signoff`` (run of record)
+     - GDS; sign-off run, release run and hand-off views
+     - +20.3 (sign-off)
+     - 0
+     - met, +8.2 ps at FF (sign-off)
+     - 0
+     - 0
+     - 10,452
+     - Rebuild from a clean checkout; Release 1.0
+   * - top 18
+     - top
+     - as top 17; clean rebuild of commit ``fe86644`` by ``make signoff`` on tile 10 (run of record), first run of the final ECO round (slew to 272 ps, setup to 20 ps by resizing, hold to 10 ps)
+     - GDS; whole sign-off run at ``-j 6`` (see the record)
+     - +32.7 (sign-off)
+     - 0
+     - met, +11.5 ps at FF, +22.0 ps at SS (sign-off); 3 pins over the slew limit (up to 324.5 ps); 9,322 hold buffers after the tree, 11,663 in all
+     - 0
+     - 0 (560 of 2,800 windows)
+     - -
+     - Rebuild from a clean checkout

@@ -10,83 +10,85 @@ registers. `LANES` is 1, so the array encodes a block every 48 cycles.
 ![Routed tile](runs/bc7e_tile_route.png)
 
 The picture shows the routed tile of run "tile 8" in `runs/runs.rst`, with its pins on the south (spine)
-edge. `runs/bc7e_top_route.png` shows the top of run "top 17", which is not signed off, under its M8 and M9
-mesh.
+edge. `runs/bc7e_top_route.png` shows the top of run "top 18", the run of record, which is not signed off, under its
+M8 and M9 mesh.
 
 ## Status
 
 Not signed off as a whole. The design counts as signed off when one `make signoff` run from a clean checkout
-gives `SIGNOFF PASS` at both levels and the project's scripts pass on the same databases. That has not happened.
+gives `SIGNOFF PASS` at both levels and the project's scripts pass on the same databases. The run of record
+below passed the tile and failed the top on 3 pins over the slew limit by at most 4.5 ps.
 
-- Tile: the clean rebuild of commit `b7c87ec` (run "tile 9", `runs/rebuild.rst`) gave `SIGNOFF PASS, 26 checks`
-  with `--record`, figures identical to run "tile 8", and every project script passed. Its release run passed 28
-  checks, the six planted faults of the tile's own checks among them (`runs/release.rst`).
-- Top: flat timing of the rebuilt top found 729 pins over the 320 ps slew limit at SS, nearly all of them the first
-  cell behind a tile input at the end of a long feeder net (up to 940 ps). The tile views had no slew limit on
-  their inputs and gave setup at an ideal edge, so neither level's sign-off saw them (`runs/tile_pin_slew.rst`).
-  Every earlier top, run "top 11" with its whole `SIGNOFF PASS` among them, was built and judged on such views.
-  The views now carry the limit and tabulate setup and hold over the pin's slew, and flat timing fails on any
-  slew miss.
-- Run "top 17" is the top rebuilt on those views, on the tile of run tile 9, in a clone of commit `f8f9c1b`
-  with later flow commits pulled in (`runs/rebuild.rst`). Its whole sign-off run at `-j 6` failed the electrical
-  check on 2 pins over the slew limit (334.4 and 332.1 ps), which the last ECO round's route of every net had
-  moved over. Setup (+1.5 ps at SS) and hold (+11.5 ps at FF) pass, and so do LVS, IR drop, the routing check,
-  the gate-level bench, the mutants and DRC (`SIGNOFF FAIL`, 27 checks passed). The run took 83 minutes. Flat timing agrees: 2 slew misses at SS, none at FF, and hold
-  across the tile boundary at FF within 4.6 ps of the view-based top, both positive. Commits `40d3d48` and
-  `028bd62` make that round repair slew to 15% under the limit and setup to 20 ps, which has not been run.
+- Run of record: `make signoff` in a fresh clone of commit `fe86644` with an empty `build/`, from 01:09 UTC on
+  2026-12-26 (`runs/rebuild.rst`; its tile is run "tile 10" and its top run "top 18"). It took 6 hours 10 minutes (01:09:14 to 07:19:06), against an aim of six hours.
+- Tile: `SIGNOFF PASS, 26 checks` with `--record`, figures identical to runs tile 8 and tile 9, and every
+  project script passed. `signoff run --release` on its databases passed 28 checks, the six planted faults of the
+  tile's own checks among them, and `make tile-handoff` wrote its views, which `make handoff-check`'s tile line
+  read back (`runs/release.rst`).
+- Top: `SIGNOFF FAIL` (27 checks passed, failed: electrical). Three pins are over the 320 ps slew limit at SS,
+  by at most 4.5 ps: `place13767/A` and `u_tile6/fb_data[53]` behind a BUFx2 that the final ECO round inserted on
+  a 132 um net, and `u_tile3/fb_data[2]` at the end of 176 um of wire from a BUFx6f. Setup (+32.7 ps at SS) and
+  hold (+11.5 ps at FF) pass, and so do LVS, IR drop, the routing check, the gate-level bench, the mutants
+  and DRC (560 of 2,800 windows). The project's flat timing agrees: the same 3 slew pins at SS, none at FF, and hold across the tile
+  boundary at FF within 4.5 ps of the view-based top, both positive. Reports, four-state reset and scan shift (10 of 10 chains) pass.
+- The top is built on tile views that carry the 320 ps slew limit on every input and tabulate setup and hold
+  over the pin's slew, and flat timing fails on any slew miss. Every top before run top 17, run "top 11" with its
+  whole `SIGNOFF PASS` among them, was built and judged on views without them, and flat timing of one such top
+  found 729 pins over the limit behind the tile inputs (`runs/tile_pin_slew.rst`).
 
-A clean `make signoff` of the present flow should reach the top's GDS in about 3 hours 45 minutes (tile 64
-minutes, top 156 minutes after it in run top 17) and end about 85 minutes later, as the top's whole sign-off of
-run top 17 did at `-j 6`. That is within the aim of six hours but has not been run. The top's scan shift
-simulation of run top 17 had not ended when that run was stopped.
-
-The figures in the table below are from runs tile 8 and top 11 unless a row names another run; tile 9 gave the
-same sign-off figures as tile 8. Top 11's figures rest on tile views without input slew limits.
+The figures in the table below are from runs tile 10 and top 18 of commit `fe86644` unless a row names another
+run; tile 10 gave the same sign-off figures as tiles 8 and 9.
 
 The RTL is frozen at commit `aba7718` (`runs/rtl_freeze.rst`, with the outlines of both levels as built: tile
 131.76 x 131.76 um, top 695 x 400 um, the die area goals of the specification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, `cycles_per_block * LANES` | at most 48 | 48 (48 cycles per block, `LANES` 1) | bench `test=workload` |
-| Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 11 and tile 8, function checks of `042417f` |
-| Coverage, lines and branches | at least 90% | passes at both levels | tile 8 and top 11 sign-off runs |
-| Mutants caught, tile | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst`, of which 23 is proved equivalent | tile 8, function checks of `042417f`; `make equivalence` |
-| Mutants caught, top | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst`, of which 18 is proved equivalent | top 11, function checks of `042417f`; `make equivalence` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile 8 |
-| Tile setup and hold at SS, TT and FF, routed | no violation | met, 20.3 ps setup, 8.2 ps hold | tile 8 |
-| Tile cells | at most 72,000 (1.5 x 48,000) | passes (73,582 synthesized; sign-off's count is under the limit) | tile 8 |
-| Tile IR drop, DRC, LVS, gate-level bench | at most 1%, clean, clean, every run | pass, 24 of 24 | tile 8 (gate-level bench again at `042417f`) |
+| Throughput, `cycles_per_block * LANES` | at most 48 | 48 (48 cycles per block, `LANES` 1) | bench `test=workload`, tile 10 and top 18 sign-off runs |
+| Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 18, tile 10 |
+| Coverage, lines and branches | at least 90% | passes at both levels | tile 10 and top 18 sign-off runs |
+| Mutants caught, tile | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst`, of which 23 is proved equivalent | tile 10; `make equivalence` |
+| Mutants caught, top | at least 85%, 70% in control | 86.7% (26 of 30), 85% (17 of 20); 7 survivors (9, 12, 16, 18, 90, 102, 108). The kernel stopped the check's equivalence proof (out of memory, as `scripts/oom_guard.py` intends), so no survivor was tried for equivalence, and 12, not among the survivors of earlier runs in `runs/signoff.rst`, is listed with no reason yet; 18 is proved equivalent by `make equivalence` | top 18; `make equivalence` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with `--release` 28 checks | tile 10 |
+| Tile setup and hold at SS, TT and FF, routed | no violation | met, 20.3 ps setup, 8.2 ps hold | tile 10 |
+| Tile cells | at most 72,000 (1.5 x 48,000) | passes (73,582 synthesized; sign-off's count is under the limit) | tile 10 |
+| Tile IR drop, DRC, LVS, gate-level bench | at most 1%, clean, clean, every run | 0.27%, pass, pass, 24 of 24 | tile 10 |
 | Refit latency | at most 16 cycles | 16 (tile assertion in every bench run) | bench |
-| Tile fanout, feeder bus and steering | at most 24 loads | 8 and 17 | tile 8, `scripts/reports/fanout.tcl` |
-| Refit stage balance | 55% to 95% of the period | 67.5% to 89.7% | tile 8, `scripts/reports/stage_balance.tcl` |
-| Tile SLVT share | at most 32% | 19.6% | tile 8, `flow/scripts/slvt_share.tcl` |
-| Top setup at SS, TT and FF, routed | no violation | met, +41.3 ps | top 11 after its slew round |
-| Top hold at SS, TT and FF, routed | no violation | met, +7.2 ps | top 11 after its slew round |
-| Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | pass | top 11 after its slew round |
-| Top max slew and capacitance at SS | 320 ps, 23.04 fF | pass on the top's own pins; the tile inputs were not checked, and flat timing of a top of the same flow found 729 over the limit | top 11 after its slew round; top 15 (`runs/tile_pin_slew.rst`) |
-| Top IR drop, static | at most 2% | passes | top 11 after its slew round |
-| Top DRC | no class beyond a stock block's | passes (560 of 2,800 windows drawn) | top 11 after its slew round |
-| Top LVS, routing check, gate-level bench | clean, every run | pass, 24 of 24 | top 11 after its slew round (gate-level bench again at `042417f`) |
-| Control outputs after reset | never unknown | passes at both levels | tile 8, top 11 after its slew round, `make reset-x` |
-| Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | 5 loads, 8.1%, 0 shapes, floorplan passes | top 11 after its slew round, `make top-reports` |
-| Flat timing across the hierarchy, SS and FF, both modes | no violation | met: setup +9.9 ps, hold +1.9 ps, with no slew check at the time | top 11 after its slew round, `make flat-timing` |
-| Scan shift through every chain, both levels | no broken chain | 2 of 2 tile chains, 10 of 10 top chains | tile 8, top 11 after its slew round, `make scan-shift` |
-| Sign-off at both levels | SIGNOFF PASS | tile `SIGNOFF PASS`; top `SIGNOFF PASS, 29 checks` | tile 8, top 11 after its slew round |
+| Tile fanout, feeder bus and steering | at most 24 loads | 8 and 17 | tile 10, `scripts/reports/fanout.tcl` |
+| Refit stage balance | 55% to 95% of the period | 67.5% to 89.7% | tile 10, `scripts/reports/stage_balance.tcl` |
+| Tile SLVT share | at most 32% | 19.6% | tile 10, `flow/scripts/slvt_share.tcl` |
+| Top setup at SS, TT and FF, routed | no violation | met, +32.7 ps at SS, +151.3 at TT, +211.8 at FF | top 18 |
+| Top hold at SS, TT and FF, routed | no violation | met, +11.5 ps at FF, +22.0 at SS, +15.7 at TT | top 18 |
+| Top port skew at SS, clock pin slew at TT | at most 47 ps, 60 ps | pass: port skew 37.6 ps, clock pin slew 33.4 ps | top 18 |
+| Top max slew and capacitance at SS | 320 ps, 23.04 fF | **misses**: 3 pins over 320 ps at SS (324.5, 323.1 and 321.2 ps), each at the far end of a long feeder net; capacitance passes | top 18 |
+| Top IR drop, static | at most 2% | 1.57% (11.0 mV) | top 18 |
+| Top DRC | no class beyond a stock block's | passes (560 of 2,800 windows drawn) | top 18 |
+| Top LVS, routing check, gate-level bench | clean, every run | pass, pass (0 router violations), 24 of 24 | top 18 |
+| Control outputs after reset | never unknown | passes at both levels (0 unknown samples) | tile 10, top 18, `make reset-x` |
+| Top fanout, SLVT, routed wires, floorplan | at most 24 loads, at most 32%, no signal below M6 over a tile | 5 loads, 8.1%, 0 shapes, floorplan passes | top 18, `make top-reports` |
+| Flat timing across the hierarchy, SS and FF, both modes, with slew | no violation | **misses** at SS on the same 3 slew pins; setup +26.5 ps at SS, hold +8.2 ps at FF; FF passes in both modes | top 18, `make flat-timing` |
+| Scan shift through every chain, both levels | no broken chain | 2 of 2 tile chains, 10 of 10 top chains | tile 10, top 18, `make scan-shift` |
+| Sign-off at both levels | SIGNOFF PASS | tile `SIGNOFF PASS, 26 checks`; top `SIGNOFF FAIL`, 27 checks passed, failed: electrical | tile 10, top 18 |
 
 Open items stand in the run records; `signoff/pending` is empty, since no sign-off check of a whole run has failed
 on a limit that misstates the specification. Still open:
 
-- The design is not signed off by one clean run. Release 1.0 is complete for the tile only (`runs/release.rst`).
-- No top built on views with input slew limits has a whole `SIGNOFF PASS` yet (run top 17 above).
-- The final ECO round's setup and hold repair (commit `40d3d48`) has not been seen to run.
+- The design is not signed off. The run of record failed the top's electrical check on 3 slew pins (up to
+  324.5 ps against 320). Release 1.0 is complete for the tile only (`runs/release.rst`).
+- Cause of the slew misses (`runs/rebuild.rst`): the placement estimate of the long feeder nets to the tile
+  inputs is low for some of them. Over the 1,185 tile inputs that placement estimates above 100 ps, sign-off's
+  slew of the final route is 1.04 times the estimate at the median, 1.44 at the 90th percentile and up to 2.1
+  times, so placement repair (target 256 ps) leaves such nets with one driver. The final ECO round judges the nets
+  that it creates with no wire at all (OpenROAD's EST-0027), and put a BUFx2 on a 132 um net. Since the error
+  varies from net to net, a scaled wire model alone would not remove it. Not tried: an ECO round that splits the
+  long nets with buffers judged on their global routes.
 - The tile's own sign-off times its inputs from a BUFx4 at an ideal edge, not at the 320 ps that the top may
   deliver; the views cover the top's side (`runs/tile_pin_slew.rst`).
-- The top's tree is balanced at SS alone and carries 11,663 hold buffers in run top 17 (9,322 after the tree,
+- The top's tree is balanced at SS alone and carries 11,663 hold buffers in run top 18 (9,322 after the tree,
   685 at global route, 608 in the ECO); the plan's saving (review row R10) is not met in effect
   (`runs/top_route_6.rst`). No new tree was tried after runs top 12 to 14.
-- CI passed in 26.6 minutes on commit `cccc0be`, against an aim of 20. The mutant check's two proof sessions of the
-  whole top set it, and seven jobs for its mutant runs did not cure it (`runs/ci.rst`).
+- CI passed in 29.2 minutes on commit `fe86644`, against an aim of 20. On `cccc0be` (26.6 minutes) the mutant
+  check's two proof sessions of the whole top set it; the parts of the later run were not timed (`runs/ci.rst`).
 - Twelve mutants, six at each level, survive with no test. Two of them (tile 23, top 18) are proved
   equivalent at their level's ports by `make equivalence` (`tests/equivalence/README.rst`). For the other ten,
   `runs/signoff.rst` gives the reason why no port shows them, from the RTL and from traces, not from a proof.
