@@ -92,8 +92,10 @@ REPORT_OPENROAD = taskset -c $(REPORT_CPUS) openroad -no_init -no_splash -thread
 
 reports: tile-reports top-reports
 
+TILE_SLVT_LIMIT_PCT ?= 32
+
 tile-reports: tile-fanout tile-stage-balance
-	set -o pipefail; $(STAGE) tile-slvt env SLVT_DB=$(TILE_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
+	set -o pipefail; $(STAGE) tile-slvt env SLVT_DB=$(TILE_RESULTS)/6_final.odb SLVT_LIMIT_PCT=$(TILE_SLVT_LIMIT_PCT) \
 	    $(REPORT_OPENROAD) -exit flow/scripts/slvt_share.tcl | tee $(REPORTS)/bc7e_tile_slvt_share.rpt
 	$(STAGE) tile-floorplan-check $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	    CHECK_DB=$(TILE_RESULTS)/6_final.odb
@@ -226,17 +228,25 @@ TOP_SCRIPTS_DELAY_S ?= 1500
 TOP_SCRIPTS_CPUS ?= 0-3
 .PHONY: top-layout tile-scripts top-scripts signoff-top-run top-layout-scripts
 
+# The tile is signed off, with its scripts, while the top is laid out. A failed tile script does not stop
+# the top's sign-off, but it fails the run.
 signoff:
 	$(MAKE) -j 2 tile-final top-place
-	$(MAKE) -j 2 signoff-tile top-layout
-	$(MAKE) signoff-top
+	$(MAKE) signoff-tile & tile_pid=$$!; \
+	  $(MAKE) top-layout; layout=$$?; \
+	  wait $$tile_pid; tile=$$?; \
+	  top=1; if [ $$layout -eq 0 ]; then $(MAKE) signoff-top; top=$$?; fi; \
+	  echo "signoff: exit status of the tile's sign-off and scripts $$tile, top layout $$layout, top sign-off $$top"; \
+	  [ $$tile -eq 0 -a $$layout -eq 0 -a $$top -eq 0 ]
 
 signoff-tile: tile-final
+	status=0; \
 	if ! $(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_tile; then \
-	  $(STAGE) signoff-tile taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/bc7e_tile.toml -j $(SIGNOFF_TILE_JOBS) --record; \
+	  $(STAGE) signoff-tile taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/bc7e_tile.toml -j $(SIGNOFF_TILE_JOBS) --record || status=$$?; \
 	  $(PYTHON) scripts/signoff_stamp.py write $(SIGNOFF_OUT)/bc7e_tile; \
-	fi
-	-$(MAKE) -k tile-scripts SIM_CPUS=$(SIGNOFF_TILE_CPUS) REPORT_CPUS=$(firstword $(subst -, ,$(SIGNOFF_TILE_CPUS)))
+	fi; \
+	$(MAKE) -k tile-scripts SIM_CPUS=$(SIGNOFF_TILE_CPUS) REPORT_CPUS=$(firstword $(subst -, ,$(SIGNOFF_TILE_CPUS))) || status=$$?; \
+	exit $$status
 
 tile-scripts: tile-reports reset-x-tile scan-shift-tile
 

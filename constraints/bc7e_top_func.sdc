@@ -34,12 +34,32 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only. Derate its delays by 10% each way to cover the slow and fast
-# corners, and raise its setup and hold checks by 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+# SRAM derates
+# The SRAM has a typical view only. In the kit's own libraries, cell delays at SS are up to 1.54 times
+# those at TT and at FF down to 0.70 times (scripts/sram_derate.py), so the SRAM's delays are derated
+# by 1.55 late at slow and 0.70 early at fast, and by 10% the other way, and its setup and hold checks
+# are raised by the same late factor. Sign-off times one corner a session and names it in
+# SIGNOFF_CORNER. The flow times slow and fast in one session, so it takes both factors at once.
+if {[info exists ::SIGNOFF_CORNER]} {
+  set sram_corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
+  set sram_corner $::env(SIGNOFF_CORNER)
+} else {
+  set sram_corner both
+}
+switch -- $sram_corner {
+  slow    { lassign {0.90 1.55} sram_early sram_late }
+  typical { lassign {0.90 1.10} sram_early sram_late }
+  fast    { lassign {0.70 1.10} sram_early sram_late }
+  both    { lassign {0.70 1.55} sram_early sram_late }
+  default { error "no SRAM derate for corner $sram_corner" }
+}
+puts "SRAM derate at corner $sram_corner: delays $sram_early early, $sram_late late"
+set srams [get_lib_cells */fakeram_256x128]
+set_timing_derate -early $sram_early -cell_delay $srams
+set_timing_derate -late $sram_late -cell_delay $srams
+set_timing_derate -early $sram_late -cell_check $srams
+set_timing_derate -late $sram_late -cell_check $srams
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -168,8 +168,10 @@ Resets
 ======
 
 Both resets are active low. Each has its own two-flop synchronizer, which asserts the reset asynchronously and
-releases it on the reset's own clock, and behind it every flop resets synchronously. ``test_mode`` bypasses both
-synchronizers. Both clocks must run while a reset is held, and you must assert both resets at power-up.
+releases it on the reset's own clock, and behind it every flop resets synchronously except those of
+``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``, which the synchronizer clears
+asynchronously. ``test_mode`` bypasses both synchronizers. Both clocks must run while a reset is held, and you
+must assert both resets at power-up.
 
 ==============  ============  ==================================  ========================================
 Reset           Clock         Minimum length                      Bench runs at that length
@@ -298,8 +300,10 @@ The six SRAMs are the kit's ``fakeram_256x128``, each behind the wrapper ``bc7e_
 Item                       Assumption
 =========================  ==================================================================================
 Timing model               typical only (0.7 V, 25 C), used at SS and FF as well
-Derating                   delays 10% each way, setup and hold checks raised by 10% (both mode SDCs)
-Hold at every input        50 ps, 55 ps derated
+Derating                   delays 1.55 late at SS and 0.70 early at FF, 10% the other way and at TT; setup and
+                           hold checks raised by the late factor (both mode SDCs); these cover the spread of
+                           the kit's own cells between corners (``scripts/sram_derate.py``)
+Hold at every input        50 ps, 77.5 ps derated at SS and 55 ps at TT and FF
 Clock pins                 planned 50 ps ahead of the register tree, 63.4 to 77.5 ps ahead after the tree of
                            run "top 11" (placement estimate)
 Power                      3 mW each, for the top's power and drop checks (the specification's figure)

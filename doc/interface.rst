@@ -98,26 +98,31 @@ encoded block (bit 0 of byte 0 of the BC7 bit stream).
 
 A frame is a run of blocks that ends with ``s_axis_tlast`` on the second beat of its last block. The encoded
 blocks leave ``m_axis`` in exactly the order in which their blocks were accepted, across frames, and
-``m_axis_tlast`` is high on the block that ended its frame and low on every other block. While
-``m_axis_tvalid`` is low, ``m_axis_tlast`` is low.
+``m_axis_tlast`` is high on the block that ended its frame and low on every other block. Beyond that order
+and the cases given in this guide, the time at which a block leaves is free. While ``m_axis_tvalid`` is low,
+``m_axis_tlast`` is low.
 
 Normal operation
 ================
 
-The stream input accepts one beat per ``core_clk`` cycle while the side that is filling has room. The input
-buffer hands a side to the feeder when it holds 128 blocks, when a block ends a frame, or when a flush command
-acts (see `Flush`_). A block leaves the block only after its side has been handed over, so you must end every
-frame with ``s_axis_tlast`` or write a flush, or the last blocks of a partly filled side wait for more input.
-The stream stalls (``s_axis_tready`` low) while both sides are held by the feeder and the few beats in flight
-fill the input stage.
+The stream input accepts one beat per ``core_clk`` cycle while the side that is filling has room, except that
+``s_axis_tready`` can be low for one cycle after a protocol-error beat and when a flush acts, because each
+takes a cycle of the input stage. The input buffer hands a side to the feeder when it holds 128 blocks, when a
+block ends a frame, or when a flush command acts (see `Flush`_). A block leaves the block only after its side
+has been handed over, so you must end every frame with ``s_axis_tlast`` or write a flush, or the last blocks
+of a partly filled side wait for more input. The stream stalls (``s_axis_tready`` low) while both sides are
+held by the feeder and the two beats in flight fill the input stage.
 
 In steady state, with beats offered faster than they can be encoded and ``m_axis_tready`` high, the block
-encodes one block every ``48 / LANES`` ``core_clk`` cycles, 24 cycles at the planned ``LANES = 2``. Every tile
-then runs a fixed schedule, and each block leaves ``m_axis`` ``8 * 48 / LANES`` cycles after the block eight
+encodes one block every ``48 / LANES`` ``core_clk`` cycles, 48 cycles at the delivered ``LANES = 1``. At
+``LANES = 1`` this holds for any frame lengths. With more lanes it holds only while every side is handed over
+with 128 blocks, because a long frame behind a short one can leave the tiles idle. While that rate holds, every
+tile runs a fixed schedule, and each block leaves ``m_axis`` ``8 * 48 / LANES`` cycles after the block eight
 places before it.
 
 The collector holds up to 512 results. When ``m_axis_tready`` stays low, the results, the tiles and then the
-input buffer fill up, and ``s_axis_tready`` falls. No block is ever dropped or reordered because of
+input buffer fill up, and ``s_axis_tready`` falls. With sides of 128 blocks this happens after 769 blocks,
+because the tiles hold no block beyond the collector's slots. No block is ever dropped or reordered because of
 back-pressure.
 
 Mode enables
@@ -178,13 +183,15 @@ Bit   Field       Meaning
 ====  ==========  ============================================================================================
 0     CORE_RESET  the core logic is held in reset
 1     IDLE        every block accepted on ``s_axis`` has been transferred on ``m_axis``, and no beat is held
-2     PENDING     the filling side holds a complete block that has not been handed over
-3     PARTIAL     the first beat of a block has been accepted and its second beat has not
+2     PENDING     the filling side holds a complete block that has not been handed over. Beats that wait in
+                  the input stage while the feeder holds both sides do not count.
+3     PARTIAL     the first beat of a block has been accepted with ``s_axis_tlast`` low and its second beat
+                  has not
 ====  ==========  ============================================================================================
 
 ``PARTIAL`` follows the beats at the port exactly, one ``core_clk`` edge after the beat. ``IDLE`` and
 ``PENDING`` follow the internal buffers, and they are settled six ``core_clk`` cycles after the last transfer
-on either stream.
+on either stream, the last rise of ``s_axis_tready`` and the ``s_axil_bvalid`` edge of a flush.
 
 Counters
 --------
@@ -212,11 +219,10 @@ AXI4-Lite transactions
 ----------------------
 
 The slave handles one write and one read at a time. It raises ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` for single ``cfg_clk`` cycles, never in two cycles in a row, and only while it has no
-transaction of that kind in progress. Address and data of a write may arrive in either order. A write takes
-effect at the ``cfg_clk`` edge at which ``s_axil_bvalid`` rises. A read samples its register just before the
-``cfg_clk`` edge at which ``s_axil_rvalid`` rises. The next address of a kind is accepted only after the
-response of the previous one has been taken.
+``s_axil_arready`` for single ``cfg_clk`` cycles, never in two cycles in a row. Each stays low from its own
+handshake until the response of that transaction has been taken. Address and data of a write may arrive in
+either order. A write takes effect at the ``cfg_clk`` edge at which ``s_axil_bvalid`` rises. A read samples
+its register just before the ``cfg_clk`` edge at which ``s_axil_rvalid`` rises.
 
 =====================================  ======================================================================
 Access                                 Response
@@ -253,8 +259,9 @@ A flush hands the filling side to the feeder without waiting for 128 blocks or t
 ``W+1``. It acts once those beats have been stored and no block is half stored. If the covered beats end with
 the first beat of a block, the flush waits for that block's second beat, whenever it comes. When it acts, the
 filling side is handed over if it holds at least one complete block, and otherwise the flush has no effect.
-Every block covered by a flush is therefore handed over, by the flush or earlier. A flush does not end a frame
-and does not change ``m_axis_tlast``.
+The side that it hands over ends with the last covered block, or with the block whose second beat it waited
+for. Every block covered by a flush is therefore handed over, by the flush or earlier. A flush does not end a
+frame and does not change ``m_axis_tlast``.
 
 Requests that meet
 ------------------
@@ -314,7 +321,9 @@ Resets
 ======
 
 Each reset input has its own two-flop synchronizer with asynchronous assertion, and behind it every flop
-resets synchronously. ``test_mode`` bypasses both synchronizers. Both clocks must run while a reset is held.
+resets synchronously except the ready outputs ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready``. The synchronizer clears these as soon as its reset pin falls, so they can fall between
+clock edges. ``test_mode`` bypasses both synchronizers. Both clocks must run while a reset is held.
 Assert both resets at power-up.
 
 .. list-table::
@@ -337,9 +346,11 @@ Core reset alone
 ----------------
 
 Number the ``core_clk`` edges after ``core_rst_n`` falls 1, 2 and so on. ``STATUS.CORE_RESET`` is set at edge
-1. At edge 2 the core logic is reset, so ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge 2 on and the
-counters read zero. Transfers that the ports make at edges 1 and 2 still complete, but a beat accepted there is
-discarded with the rest. Every block that was accepted and not yet transferred on ``m_axis`` is discarded,
+1. ``s_axis_tready`` is low from edge 1 on, so no beat is accepted at edge 2 or later while the core logic is
+in reset. A beat can be accepted at edge 1 only if ``core_rst_n`` falls too close to that edge for the clear to
+reach ``s_axis_tready``, and that beat is discarded with the rest. At edge 2 the core logic is reset, so
+``m_axis_tvalid`` is low from edge 2 on and the counters read zero. A block transferred on ``m_axis`` at edge 1
+or 2 still completes. Every block that was accepted and not yet transferred on ``m_axis`` is discarded,
 including the first beat of a half block. So the next beat after the reset starts a new block, and a frame
 that was cut by the reset gets no ``m_axis_tlast``. The registers keep their values, and the AXI4-Lite
 interface keeps working. A flush or a counter clear written during the reset has no effect, and the reset
@@ -353,12 +364,16 @@ the synchronizer takes one more cycle to resolve.
 Register reset alone
 --------------------
 
-Number the ``cfg_clk`` edges after ``cfg_rst_n`` falls 1, 2 and so on. At edge 2 the register logic is reset,
-so ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low
-from edge 2 on, and a transaction in progress is discarded without a response. Reset the AXI4-Lite master
-together with the block, because a transfer accepted at edge 1 or 2 gets no response. ``CONTROL`` returns to
-its reset value at edge 2, so both enables are set again, and a side that starts from then on takes them. The
-core keeps running, the counters keep counting, and no flush or counter clear starts because of the reset.
+Number the ``cfg_clk`` edges after ``cfg_rst_n`` falls 1, 2 and so on. ``s_axil_awready``, ``s_axil_wready``
+and ``s_axil_arready`` are low from edge 1 on, so no address or data is taken at edge 2 or later while the
+register logic is in reset. An address or data beat can be taken at edge 1 only if ``cfg_rst_n`` falls too
+close to that edge for the clear to reach its ready. At edge 2 the register logic is reset, so
+``s_axil_bvalid`` and ``s_axil_rvalid`` are low from edge 2 on, and a transaction in progress, one taken at
+edge 1 included, is discarded without a response. Reset the AXI4-Lite master together with the block, because
+a transfer that is offered into the reset, or taken at edge 1, gets no response. ``CONTROL`` returns to its reset value at edge 2, so both enables
+are set again, and a side that starts from then on takes them. The core keeps running, the counters keep
+counting, and no flush or counter clear starts because of the reset. A flush or clear whose ``s_axil_bvalid``
+rose before edge 2 still acts.
 
 Number the ``cfg_clk`` edges after ``cfg_rst_n`` rises 1, 2 and so on. The register logic runs again from edge
 4, when the ready outputs can first rise, so the first transfer can be made at edge 5. Each of these edges is
@@ -384,8 +399,8 @@ Chain      Path
 9          ``scan_in[9]`` through the top's ``cfg_clk`` flops to ``scan_out[9]``
 =========  ==========================================================================================
 
-Chains 8 and 9 are stitched at scan insertion, so in the RTL ``scan_out[9:8]`` are tied low and
-``scan_in[9:8]`` are unused. ``scan_en`` enables the clock gates in shift.
+Every chain is stitched at scan insertion, so in the RTL ``scan_out`` is tied low and ``scan_in`` is unused.
+``scan_en`` enables the clock gates in shift.
 
 Memories
 ========

@@ -571,7 +571,9 @@ shift    10 ns         10 ns         ``scan_en`` and ``test_mode`` high, both cl
 =======  ============  ============  ================================================
 
 Uncertainty is 30 ps for setup and 8 ps for hold on ``core_clk``, and 60 ps and 8 ps on ``cfg_clk``. OCV is 5%
-early and late on cells and nets. The SRAM has only a typical view, so its instances are derated by 10%.
+early and late on cells and nets. The SRAM has only a typical view, so its delays are derated by the spread of the kit's own cells between
+corners: 1.55 late at SS and 0.70 early at FF, and 10% the other way. Its setup and hold checks are raised by
+the late factor.
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
 
 The tile's ports are registered next to their pins. The boundary budget gives the tile 25% of the period and
@@ -616,6 +618,7 @@ for the wire that a new net does not have until it is routed: after one round, s
 setup than the repair had left.
 
 Each top reset has its own two-flop synchronizer, bypassed by ``test_mode``, and every flop behind it resets
-synchronously. The core reset reaches each unit of the spine and each tile row through a register copy of its own, placed next to the flops that it resets. Scan chains are separated by
+synchronously except the ready flops of ``s_axis`` and of the AXI4-Lite address and data channels, which the
+synchronizer clears asynchronously. The core reset reaches each unit of the spine and each tile row through a register copy of its own, placed next to the flops that it resets. Scan chains are separated by
 clock domain, so no lockup latch is needed. Clock gates are ``ICGx1`` cells with their test enable on
 ``scan_en``.

@@ -2,6 +2,7 @@
 module bc7e_stream_in (
   input  logic              core_clk,
   input  logic              rst_n,
+  input  logic              rst_n_sync,
   input  logic              scan_en,
 
   input  logic              s_axis_tvalid,
@@ -158,11 +159,22 @@ module bc7e_stream_in (
       fifo_count_q <= 2'd0;
       fifo_write_ptr_q <= 1'b0;
       fifo_read_ptr_q <= 1'b0;
-      tready_q <= 1'b0;
     end else begin
       fifo_count_q <= fifo_count_next;
       fifo_write_ptr_q <= fifo_write_ptr_q ^ fifo_push;
       fifo_read_ptr_q <= fifo_read_ptr_q ^ fifo_pop;
+    end
+  end
+
+  // The ready clears as soon as the reset synchronizer asserts, which is before the edge at which the
+  // registered reset resets the port, so no beat is accepted at that edge. It rises again with the rest
+  // of the port, one edge after the synchronizer releases.
+  always_ff @(posedge core_clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      tready_q <= 1'b0;
+    end else if (!rst_n) begin
+      tready_q <= 1'b0;
+    end else begin
       tready_q <= fifo_count_next == 2'd0 || (fifo_count_next == 2'd1 && !tready_q);
     end
   end

@@ -200,6 +200,7 @@ module bc7e_top
   bc7e_stream_in u_stream_in (
     .core_clk        (core_clk),
     .rst_n           (stream_rst_n),
+    .rst_n_sync      (core_rst_n_sync),
     .scan_en         (scan_en),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
