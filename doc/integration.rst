@@ -168,9 +168,9 @@ Resets
 ======
 
 Both resets are active low. Each has its own two-flop synchronizer, which asserts the reset asynchronously and
-releases it on the reset's own clock, and behind it every flop resets synchronously except those of
-``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``, which the synchronizer clears
-asynchronously. ``test_mode`` bypasses both synchronizers. Both clocks must run while a reset is held, and you
+releases it on the reset's own clock, and behind it every flop resets synchronously. The readies
+``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are also gated by the
+synchronizer, so they fall as soon as the reset pin falls. ``test_mode`` bypasses both synchronizers. Both clocks must run while a reset is held, and you
 must assert both resets at power-up.
 
 ==============  ============  ==================================  ========================================

@@ -321,8 +321,8 @@ Resets
 ======
 
 Each reset input has its own two-flop synchronizer with asynchronous assertion, and behind it every flop
-resets synchronously except the ready outputs ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready``. The synchronizer clears these as soon as its reset pin falls, so they can fall between
+resets synchronously. The ready outputs ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are also gated by the synchronizer, so they fall as soon as its reset pin falls, between
 clock edges. ``test_mode`` bypasses both synchronizers. Both clocks must run while a reset is held.
 Assert both resets at power-up.
 

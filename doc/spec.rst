@@ -618,7 +618,7 @@ for the wire that a new net does not have until it is routed: after one round, s
 setup than the repair had left.
 
 Each top reset has its own two-flop synchronizer, bypassed by ``test_mode``, and every flop behind it resets
-synchronously except the ready flops of ``s_axis`` and of the AXI4-Lite address and data channels, which the
-synchronizer clears asynchronously. The core reset reaches each unit of the spine and each tile row through a register copy of its own, placed next to the flops that it resets. Scan chains are separated by
+synchronously. The readies of ``s_axis`` and of the AXI4-Lite address and data channels are also gated by
+the synchronizer, so they fall as soon as the reset pin falls. The core reset reaches each unit of the spine and each tile row through a register copy of its own, placed next to the flops that it resets. Scan chains are separated by
 clock domain, so no lockup latch is needed. Clock gates are ``ICGx1`` cells with their test enable on
 ``scan_en``.

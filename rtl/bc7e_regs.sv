@@ -150,31 +150,19 @@ module bc7e_regs
     end
   end
 
-  // Offer ready for one cycle at a time, then look at what it took. The readies clear as soon as the reset
-  // synchronizer asserts, which is before the edge at which reset_q resets the channels, so no transfer is
-  // accepted at that edge. They start again one edge after the synchronizer releases, with reset_q.
-  always_ff @(posedge cfg_clk or negedge rst_n_sync) begin
-    if (!rst_n_sync) begin
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
-      arready_q <= 1'b0;
-    end else if (reset_q) begin
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
-      arready_q <= 1'b0;
-    end else begin
-      awready_q <= !awready_q && !aw_present && !s_axil_bvalid;
-      wready_q <= !wready_q && !w_present && !s_axil_bvalid;
-      arready_q <= !arready_q && !ar_taken && !s_axil_rvalid;
-    end
-  end
-
+  // Offer ready for one cycle at a time, then look at what it took
   always_ff @(posedge cfg_clk) begin
     if (reset_q) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
       awready_last_q <= 1'b0;
       wready_last_q <= 1'b0;
       arready_last_q <= 1'b0;
     end else begin
+      awready_q <= !awready_q && !aw_present && !s_axil_bvalid;
+      wready_q <= !wready_q && !w_present && !s_axil_bvalid;
+      arready_q <= !arready_q && !ar_taken && !s_axil_rvalid;
       awready_last_q <= awready_q;
       wready_last_q <= wready_q;
       arready_last_q <= arready_q;
@@ -193,9 +181,11 @@ module bc7e_regs
     end
   end
 
-  assign s_axil_awready = awready_q;
-  assign s_axil_wready = wready_q;
-  assign s_axil_arready = arready_q;
+  // Gate the readies with the reset synchronizer, which asserts one edge before reset_q resets the
+  // channels, so no transfer is accepted at that edge. A gate keeps every flop here a scan flop.
+  assign s_axil_awready = awready_q && rst_n_sync;
+  assign s_axil_wready = wready_q && rst_n_sync;
+  assign s_axil_arready = arready_q && rst_n_sync;
 
   // Decode the write
   logic write_mapped;

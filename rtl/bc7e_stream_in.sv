@@ -56,7 +56,9 @@ module bc7e_stream_in (
     end
   end
 
-  assign s_axis_tready = tready_q;
+  // Gate the ready with the reset synchronizer, which asserts one edge before the registered reset
+  // resets the port, so no beat is accepted at that edge. A gate keeps every flop here a scan flop.
+  assign s_axis_tready = tready_q && rst_n_sync;
 
   logic       port_valid;
   logic [1:0] enables_now;
@@ -159,22 +161,11 @@ module bc7e_stream_in (
       fifo_count_q <= 2'd0;
       fifo_write_ptr_q <= 1'b0;
       fifo_read_ptr_q <= 1'b0;
+      tready_q <= 1'b0;
     end else begin
       fifo_count_q <= fifo_count_next;
       fifo_write_ptr_q <= fifo_write_ptr_q ^ fifo_push;
       fifo_read_ptr_q <= fifo_read_ptr_q ^ fifo_pop;
-    end
-  end
-
-  // The ready clears as soon as the reset synchronizer asserts, which is before the edge at which the
-  // registered reset resets the port, so no beat is accepted at that edge. It rises again with the rest
-  // of the port, one edge after the synchronizer releases.
-  always_ff @(posedge core_clk or negedge rst_n_sync) begin
-    if (!rst_n_sync) begin
-      tready_q <= 1'b0;
-    end else if (!rst_n) begin
-      tready_q <= 1'b0;
-    end else begin
       tready_q <= fifo_count_next == 2'd0 || (fifo_count_next == 2'd1 && !tready_q);
     end
   end

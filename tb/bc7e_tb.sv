@@ -844,6 +844,7 @@ module bc7e_tb;
     logic [31:0] rdata;
     bit          judge;
     bit          quiet;
+    bit          ready_quiet;
     bit          starting;
     int          id;
 
@@ -862,11 +863,20 @@ module bc7e_tb;
       axil_abort();
     end
 
-    // Slave outputs stay low from the second edge of a register reset until the third edge after it
+    // Response valids stay low from the second edge of a register reset until the third edge after it
     quiet = cfg_fall_edge >= 0 && p >= cfg_first_edge + 4 &&
             (cfg_release_edge < 0 || p <= cfg_release_edge + 4);
-    if (judge && quiet && (awready || wready || arready || bvalid || rvalid)) begin
-      fail("AXI4-Lite ready or valid high during the register reset");
+    if (judge && quiet && (bvalid || rvalid)) begin
+      fail("AXI4-Lite response valid high during the register reset");
+    end
+
+    // Readies stay low from port edge 2 of a register reset to edge 4 after its release
+    // Bench edges cfg_first_edge and cfg_release_edge are port edge 1 after the fall and after the rise, and p
+    // is the cfg_clk edge of the handshake, so the window runs from cfg_first_edge + 2 to cfg_release_edge + 6.
+    ready_quiet = cfg_fall_edge >= 0 && p >= cfg_first_edge + 2 &&
+                  (cfg_release_edge < 0 || p <= cfg_release_edge + 6);
+    if (judge && ready_quiet && (awready || wready || arready)) begin
+      fail("AXI4-Lite ready high during the register reset");
     end
 
     // Readies last one cycle and only while no transaction of their kind is in progress
@@ -915,7 +925,7 @@ module bc7e_tb;
       if (write_order[0] != aw_presenting) begin
         fail("write address accepted before the previous write response was taken");
       end
-      if (quiet) begin
+      if (ready_quiet) begin
         fail("write address accepted during the register reset");
       end
       requests[aw_presenting].address_done = 1;
@@ -941,7 +951,7 @@ module bc7e_tb;
       if (write_order[0] != w_presenting) begin
         fail("write data accepted before the previous write response was taken");
       end
-      if (quiet) begin
+      if (ready_quiet) begin
         fail("write data accepted during the register reset");
       end
       requests[w_presenting].data_done = 1;
@@ -966,7 +976,7 @@ module bc7e_tb;
       if (read_order[0] != ar_presenting) begin
         fail("read address accepted before the previous read data was taken");
       end
-      if (quiet) begin
+      if (ready_quiet) begin
         fail("read address accepted during the register reset");
       end
       requests[ar_presenting].address_done = 1;
@@ -1068,7 +1078,10 @@ module bc7e_tb;
     end
 
     // No transfer while the core is in reset, and ready again by the fifth edge after
-    if (judge && core_reset_window(p, 2, 3) && ready) begin
+    // A reset falling before bench edge F has F as its port edge 1, so the window from F + 1 starts at port
+    // edge 2 and only a beat at edge 1 can still be taken. The ready is read at F just after the pin falls,
+    // before its clear arrives, so the bench can count a beat at edge 1 that the port refused.
+    if (judge && core_reset_window(p, 1, 3) && ready) begin
       fail("s_axis_tready high during the core reset");
     end
     if (judge && core_rise_edge >= 0 && p == core_rise_edge + 5 && !ready) begin
@@ -1103,7 +1116,9 @@ module bc7e_tb;
       beat = in_queue.pop_front();
       in_presenting = 0;
       in_gap = chance(in_gap_percent) ? between(1, in_gap_max) : 0;
-      if (core_fall_edge >= 0 && (p == core_fall_edge || p == core_fall_edge + 1)) begin
+      if (judge && core_reset_window(p, 1, 3)) begin
+        fail("beat accepted during the core reset");
+      end else if (core_fall_edge >= 0 && p == core_fall_edge) begin
         note("beat accepted as the core reset falls, discarded");
       end else if (judge) begin
         accept_beat(beat, p);
@@ -1891,6 +1906,32 @@ module bc7e_tb;
     set_stalls(10, 3, READY_RANDOM, 80);
     push_frames(RANDOM_BASE + 275, 60, 5, 40, 0, half);
     wait_drained(20000);
+
+    // Shortest reset into a beat offered in every cycle, with the filling side far from full
+    note("core_reset: shortest reset with a beat offered in every cycle");
+    set_stalls(0, 0, READY_HIGH, 100);
+    push_frames(RANDOM_BASE + 300, 40, 40, 40, 0, half);
+    while (in_queue.size() > 70) begin
+      @(posedge core_clk);
+    end
+    p = edge_count + 8;
+    core_reset_at(p, CORE_RESET_CYCLES);
+
+    // Check that a beat meets port edges 1 and 2, the second of which must not take it
+    wait_edge(p);
+    if (!s_axis_tvalid) begin
+      fail("bench: no beat offered at the first edge of the core reset");
+    end
+    wait_edge(p + 1);
+    if (!s_axis_tvalid) begin
+      fail("bench: no beat offered at the second edge of the core reset");
+    end
+    wait_edge(p + CORE_RESET_CYCLES + 8);
+    note("core_reset: shortest reset over, sending a frame");
+    push_frames(RANDOM_BASE + 340, 20, 20, 20, 0, half);
+    wait_drained(4000);
+    check_settled();
+
     reg_read(ADDR_CONTROL, data);
     reg_write(ADDR_CONTROL, 32'h3);
   endtask
@@ -1968,6 +2009,47 @@ module bc7e_tb;
     check_settled();
     push_block(RANDOM_BASE + 303, 1'b1);
     wait_drained(4000);
+
+    // Shortest resets into a write and a read offered behind held responses, falling on both parities
+    for (int parity = 0; parity < 2; parity++) begin
+      int write_id;
+      int read_id;
+      int taken;
+      if (parity == 0) begin
+        note("cfg_reset: shortest reset into held transfers, falling before a cfg_clk edge");
+      end else begin
+        note("cfg_reset: shortest reset into held transfers, falling before a core_clk only edge");
+      end
+      write_id = issue(1'b1, ADDR_CONTROL, 32'h1, 4'hF, 0);
+      read_id = issue(1'b0, ADDR_CONTROL, 32'h0, 4'h0, 0);
+      requests[write_id].response_delay = 1000;
+      requests[read_id].response_delay = 1000;
+      void'(issue(1'b1, ADDR_CONTROL, 32'h1, 4'hF, 0));
+      void'(issue(1'b0, ADDR_CONTROL, 32'h0, 4'h0, 0));
+      while (!(requests[write_id].response_seen && requests[read_id].response_seen &&
+               s_axil_awvalid && s_axil_wvalid && s_axil_arvalid)) begin
+        @(posedge core_clk);
+      end
+
+      // Take both responses at cfg_clk edge T. The readies then rise at T + 2 and meet the held requests at
+      // T + 4, which is port edge 2 of a reset falling before T + 2 or T + 1.
+      taken = next_cfg_edge(edge_count + 4);
+      wait_edge(taken - 1);
+      requests[write_id].response_delay = 0;
+      requests[read_id].response_delay = 0;
+      p = parity == 0 ? taken + 2 : taken + 1;
+      cfg_reset_at(p, CFG_RESET_CYCLES);
+
+      // Check that all three requests are still offered at port edge 2
+      wait_edge(taken + 4);
+      if (!(s_axil_awvalid && s_axil_wvalid && s_axil_arvalid)) begin
+        fail("bench: write and read not offered at the second edge of the register reset");
+      end
+      wait_edge(next_cfg_edge(p + CFG_RESET_CYCLES) + 8);
+      void'(issue(1'b0, ADDR_CONTROL, 32'h0, 4'h0, 0));
+      reg_write(ADDR_CONTROL, 32'h1);
+      wait_axil_idle();
+    end
   endtask
 
   // One command write with a reset falling d edges from its response
