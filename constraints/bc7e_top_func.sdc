@@ -37,7 +37,7 @@ set_timing_derate -late 1.05 -net_delay
 # SRAM derates
 # The SRAM has a typical view only. In the kit's own libraries, cell delays at SS are up to 1.54 times
 # those at TT and at FF down to 0.70 times (scripts/sram_derate.py), so the SRAM's delays are derated
-# by 1.55 late at slow and 0.70 early at fast, and by 10% the other way, and its setup and hold checks
+# by 1.55 late at SS and 0.70 early at FF, and by 10% the other way, and its setup and hold checks
 # are raised by the same late factor. Sign-off times one corner a session and names it in
 # SIGNOFF_CORNER. The flow times slow and fast in one session, so it takes both factors at once.
 if {[info exists ::SIGNOFF_CORNER]} {
@@ -48,9 +48,9 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set sram_corner both
 }
 switch -- $sram_corner {
-  slow    { lassign {0.90 1.55} sram_early sram_late }
-  typical { lassign {0.90 1.10} sram_early sram_late }
-  fast    { lassign {0.70 1.10} sram_early sram_late }
+  SS      { lassign {0.90 1.55} sram_early sram_late }
+  TT      { lassign {0.90 1.10} sram_early sram_late }
+  FF      { lassign {0.70 1.10} sram_early sram_late }
   both    { lassign {0.70 1.55} sram_early sram_late }
   default { error "no SRAM derate for corner $sram_corner" }
 }

@@ -53,7 +53,7 @@ foreach mode [dict get $options -modes] {
     file mkdir $session_dir
     set ::env(FLAT_MODE) $mode
     set ::env(FLAT_CORNER) $corner
-    set ::env(SIGNOFF_CORNER) $corner
+    set ::env(SIGNOFF_CORNER) [dict get {slow SS fast FF} $corner]
     set ::env(FLAT_DIR) $session_dir
     foreach {variable option} {FLAT_TOP_SPEF -top_spef FLAT_TILE_SPEF -tile_spef} {
       if { [dict exists $options $option] } {
