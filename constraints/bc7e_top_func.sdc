@@ -38,8 +38,12 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM has a typical view only. In the kit's own libraries, cell delays at SS are up to 1.54 times
 # those at TT and at FF down to 0.70 times (scripts/sram_derate.py), so the SRAM's delays are derated
 # by 1.55 late at SS and 0.70 early at FF, and by 10% the other way, and its setup and hold checks
-# are raised by the same late factor. Sign-off times one corner a session and names it in
-# SIGNOFF_CORNER. The flow times slow and fast in one session, so it takes both factors at once.
+# are raised by the late factor of the corner. Sign-off times one corner a session and names it in
+# SIGNOFF_CORNER. The flow times slow and fast in one session, with no corner named, so it takes the
+# late factors of SS and the early delay factor of FF. Its hold checks are raised by 10% only, since
+# 1.55 at FF would add hold buffers to every SRAM input that sign-off's FF check does not ask for
+# (the tree of run top 20 stopped at the buffer limit with them), and hold at the SRAM inputs has
+# margin at SS, where sign-off raises the check by 1.55.
 if {[info exists ::SIGNOFF_CORNER]} {
   set sram_corner $::SIGNOFF_CORNER
 } elseif {[info exists ::env(SIGNOFF_CORNER)]} {
@@ -48,18 +52,18 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set sram_corner both
 }
 switch -- $sram_corner {
-  SS      { lassign {0.90 1.55} sram_early sram_late }
-  TT      { lassign {0.90 1.10} sram_early sram_late }
-  FF      { lassign {0.70 1.10} sram_early sram_late }
-  both    { lassign {0.70 1.55} sram_early sram_late }
+  SS      { lassign {0.90 1.55 1.55 1.55} sram_early sram_late sram_hold_check sram_setup_check }
+  TT      { lassign {0.90 1.10 1.10 1.10} sram_early sram_late sram_hold_check sram_setup_check }
+  FF      { lassign {0.70 1.10 1.10 1.10} sram_early sram_late sram_hold_check sram_setup_check }
+  both    { lassign {0.70 1.55 1.10 1.55} sram_early sram_late sram_hold_check sram_setup_check }
   default { error "no SRAM derate for corner $sram_corner" }
 }
-puts "SRAM derate at corner $sram_corner: delays $sram_early early, $sram_late late"
+puts "SRAM derate at $sram_corner: delays $sram_early $sram_late, checks $sram_hold_check $sram_setup_check"
 set srams [get_lib_cells */fakeram_256x128]
 set_timing_derate -early $sram_early -cell_delay $srams
 set_timing_derate -late $sram_late -cell_delay $srams
-set_timing_derate -early $sram_late -cell_check $srams
-set_timing_derate -late $sram_late -cell_check $srams
+set_timing_derate -early $sram_hold_check -cell_check $srams
+set_timing_derate -late $sram_setup_check -cell_check $srams
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

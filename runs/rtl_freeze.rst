@@ -2,7 +2,7 @@
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ``aba7718``: no file under ``rtl/`` has changed since. On that RTL
+The RTL of both levels was frozen at commit ``aba7718``. One change followed, listed below. On the frozen RTL
 the tile of run "tile 8" is ``SIGNOFF PASS`` (``runs/signoff.rst``), and the top's bench, coverage, mutants,
 equivalence and gate-level runs pass (runs "top 9" and "top 11"). The top's open items are physical: timing,
 clock and electrical figures of the routed top, which the flow and its ECO are to close.
@@ -29,4 +29,18 @@ moves the top's. The figures are the floorplan logs (``2_1_floorplan.log``) of t
 Changes after the freeze
 ------------------------
 
-None.
+=========  =======================================================================================================
+Commit     Change and reason
+=========  =======================================================================================================
+9b9a409    ``s_axis_tready`` and the AXI4-Lite AW, W and AR readies are gated by their domain's reset synchronizer
+           (``bc7e_stream_in``, ``bc7e_regs``, one new port on ``bc7e_stream_in``). The readies took their reset
+           from the registered reset one edge after the synchronizer had asserted, so a port accepted a transfer
+           at edge 2 of a reset and the logic behind it dropped it, against the requirement that no port accepts
+           a transfer while the logic behind it is in reset. The bench's reset runs failed on the frozen RTL
+           once they checked for it (``core_reset``, ``cfg_reset``, ``resets``, ``tlast``). The tile's RTL is
+           unchanged, and the top is laid out again from synthesis.
+=========  =======================================================================================================
+
+Commit ``45ed98c`` made the same mend with an asynchronous clear of the four ready flops. Those flops became
+DFFASRHQNx1 cells, which have no scan twin, and the top's floorplan stopped in ``scan_swap``, so ``9b9a409``
+replaced it before any layout used it.

@@ -125,7 +125,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 # The clock enters the north edge above the feeder column, drops down the channel between the
 # north tiles to the spine centre, and runs along the spine as a trunk. Every tile clock pin is on
 # the spine edge, next to the trunk, and the top's registers are balanced to the tiles' internal
-# insertion delay. Every SRAM input needs 50 ps of hold (77.5 ps derated in the flow), so the SRAM clock pins
+# insertion delay. Every SRAM input needs 50 ps of hold (55 ps derated in the flow), so the SRAM clock pins
 # are taken off the macro tree before the tree is built and hung on the register tree about
 # 50 ps ahead of the registers that drive them. That saves most of the hold buffers, as long as
 # the setup slack on the SRAM inputs covers the 50 ps.
