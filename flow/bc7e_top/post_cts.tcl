@@ -244,7 +244,10 @@ foreach entry $::sram_clock_pins {
 source $::env(FLOW_SDC_FILE)
 
 # Repair setup and hold at both corners
-repair_timing_helper
+# Hold repair after the tree takes 9,300 buffers or more (runs top 17 to 19), close to OpenROAD's default cap
+# of 20% of the instances, and the tree of run top 20 stopped at that cap (RSZ-0060, 10,528 buffers), so the
+# cap is raised to 30%.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 
