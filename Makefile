@@ -13,7 +13,7 @@ ifeq ($(MAKELEVEL),0)
 $(info $(shell $(PYTHON) $(ROOT)/scripts/keep_dates.py $(ROOT)))
 endif
 
-.PHONY: all model vectors bench mutants coverage equivalence ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x scan-shift-tile scan-shift-top reset-x-tile reset-x-top reports tile-reports top-reports tile-fanout tile-stage-balance top-fanout flat-timing handoff handoff-check handoff-check-test signoff signoff-tile signoff-top clean
+.PHONY: all model vectors bench mutants coverage equivalence ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x scan-shift-tile scan-shift-top reset-x-tile reset-x-top reports tile-reports top-reports tile-fanout tile-stage-balance tile-slvt tile-floorplan-check top-fanout top-routed-wires top-slvt top-floorplan-check flat-timing handoff handoff-check handoff-check-test signoff signoff-tile signoff-top clean
 
 all: ci
 
@@ -94,9 +94,15 @@ reports: tile-reports top-reports
 
 TILE_SLVT_LIMIT_PCT ?= 32
 
-tile-reports: tile-fanout tile-stage-balance
+# Each check is a target of its own, so that under make -k a failed one does not skip the next.
+tile-reports: tile-fanout tile-stage-balance tile-slvt tile-floorplan-check
+
+tile-slvt:
+	mkdir -p $(REPORTS)
 	set -o pipefail; $(STAGE) tile-slvt env SLVT_DB=$(TILE_RESULTS)/6_final.odb SLVT_LIMIT_PCT=$(TILE_SLVT_LIMIT_PCT) \
 	    $(REPORT_OPENROAD) -exit flow/scripts/slvt_share.tcl | tee $(REPORTS)/bc7e_tile_slvt_share.rpt
+
+tile-floorplan-check:
 	$(STAGE) tile-floorplan-check $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	    CHECK_DB=$(TILE_RESULTS)/6_final.odb
 
@@ -111,11 +117,20 @@ tile-stage-balance:
 	    REPORT_SDC=constraints/bc7e_tile_func.sdc REPORT_FILE=$(REPORTS)/bc7e_tile_stage_balance.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/stage_balance.tcl
 
-top-reports: top-fanout
+top-reports: top-fanout top-routed-wires top-slvt top-floorplan-check
+
+top-routed-wires:
+	mkdir -p $(REPORTS)
 	$(STAGE) top-routed-wires env REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/bc7e_top_routed_layout.rpt \
 	    $(REPORT_OPENROAD) -exit scripts/reports/routed_layout.tcl
+
+top-slvt:
+	mkdir -p $(REPORTS)
 	set -o pipefail; $(STAGE) top-slvt env SLVT_DB=$(TOP_FINAL_RESULTS)/6_final.odb SLVT_LIMIT_PCT=32 \
 	    $(REPORT_OPENROAD) -exit flow/scripts/slvt_share.tcl | tee $(REPORTS)/bc7e_top_slvt_share.rpt
+
+top-floorplan-check:
+	mkdir -p $(REPORTS)
 	set -o pipefail; $(STAGE) top-floorplan-check $(REPORT_OPENROAD) -python scripts/check_floorplan_top.py $(TOP_FINAL_RESULTS)/6_final.odb \
 	    flow/bc7e_top/config.mk | tee $(REPORTS)/bc7e_top_floorplan.rpt
 
