@@ -172,6 +172,38 @@ of ``signoff/bc7e_tile.toml`` without its ``release = true`` lines, with ``--onl
            pass reset_cut: the command exited with 1 and printed 'FAIL rs_valid is x in core_clk cycle 16'
            pass scan_link_broken: the command exited with 1 and printed 'FAIL chain 0: scan_out[0] never repeats scan_in[0]'
 
+Exit status of make signoff on a failed tile script
+---------------------------------------------------
+
+``make signoff-tile`` runs the tile's sign-off, unless a stamped pass of the same inputs stands, and then the
+tile's scripts under ``make -k``. Its recipe used to discard their exit status. The planted failure is an SLVT
+limit of 0% (``TILE_SLVT_LIMIT_PCT=0``). The run used a fresh clone of commit ``1d15a0f`` with a copy of the
+tile's build and stamped sign-off of run tile 11, on cores 0 to 3, from 02:15 to 02:28 UTC on 2026-12-27:
+
+.. code-block:: text
+
+   signoff_stamp: build/signoff/bc7e_tile: SIGNOFF PASS on the same inputs stands
+   slvt_share: FAIL, SLVT 19.6% is over the limit of 0%
+   make[1]: *** [Makefile:102: tile-slvt] Error 1
+   check_floorplan: PASS
+   reset_x: PASS bc7e_tile
+   scan_shift: PASS bc7e_tile
+   make[1]: Target 'tile-scripts' not remade because of errors.
+   make: *** [Makefile:258: signoff-tile] Error 2
+
+The same run on commit ``ddae047``, where the SLVT check and the floorplan check still shared a recipe,
+skipped the floorplan check after the SLVT failure. ``1d15a0f`` gives each report check a target of its own.
+
+``make signoff`` runs ``make signoff-tile`` beside the top's layout and exits with a failure when the tile's
+part failed, after it has run the top's sign-off (``Makefile``, target ``signoff``). The whole ``make signoff``
+was not run with the planted failure, because its top part takes more than four hours. The recipe's status
+line was seen in the make signoff of run top 20, whose top layout first stopped at the tree:
+
+.. code-block:: text
+
+   signoff: exit status of the tile's sign-off and scripts 0, top layout 2, top sign-off 1
+   make: *** [Makefile:235: signoff] Error 1
+
 Not run
 -------
 

@@ -2,6 +2,106 @@
 Rebuild from a clean checkout
 =============================
 
+Runs "tile 11" and "top 20": reset readies and SRAM derate (commits f838982 to 1d15a0f)
+----------------------------------------------------------------------------------------
+
+These runs rebuilt both levels in a fresh clone with an empty ``build/`` after three changes: the readies of
+``s_axis`` and of the AXI4-Lite AW, W and AR channels are gated by their reset synchronizer (``9b9a409``), the
+typical-only SRAM is derated by the kit's spread between corners (``45ed98c``, ``00380ab``, ``3f0ac9f``), and
+``make signoff`` keeps the exit status of the tile's scripts (``45ed98c``, ``1d15a0f``). It is not a run of
+record. The clone started at ``f838982`` at 22:56 UTC on 2026-12-26 with ``make tile-final``, and took each
+commit below as it landed with ``git pull``. The tile's layout inputs are the same at every one of them, so its
+stages stand for all. Memory was sampled every 30 s by a shell loop outside the project. The table is
+``scripts/stage_report.py``'s output on the clone's ``build/stage_times.tsv``, cut to the stages that ran.
+
+.. code-block:: text
+
+   Stage                 Start (UTC)  End (UTC)  Minutes  Status  Commit
+   tile-place            22:56:03     23:15:31   19.5     ok      f838982 (tile, unchanged since)
+   top-synth             23:19:19     23:20:46   1.4      ok      45ed98c
+   top-floorplan         23:20:46     23:21:28   0.7      exit 2  45ed98c, scan_swap (below)
+   top-synth             23:33:10     23:34:34   1.4      ok      9b9a409
+   top-floorplan         23:34:34     23:36:37   2.0      ok
+   top-place             23:36:37     23:46:27   9.8      ok
+   tile-route            23:34:50     00:22:20   47.5     ok
+   tile-finish           00:22:20     00:29:10   6.8      ok
+   signoff-tile          00:29:16     01:46:59   77.7     ok      make signoff of 00380ab
+   top-cts               00:35:39     00:46:17   10.6     exit 2  00380ab, hold-buffer cap (below)
+   top-cts               01:12:55     01:22:53   10.0     exit 2  3f0ac9f, hold-buffer cap
+   top-cts               01:25:54     01:37:12   11.3     ok      ddae047
+   tile scripts          01:47:00     01:57:58   11.0     ok      fanout, stage balance, SLVT, floorplan, reset, scan
+   top-grt               01:37:12     02:15:54   38.7     ok      0 overflow
+
+Tile
+~~~~
+
+``SIGNOFF PASS bc7e_tile: 26 passed``, with ``--record``, in 77.7 minutes on cores 0 to 3 (58.4 in run tile 10;
+the top's layout and the bench runs of the new tests shared the machine). The figures equal those of runs tile 8
+to tile 10: 73,582 synthesized cells, worst setup +20.3 ps at SS, worst hold +8.2 ps at FF, IR drop 0.27%,
+21.07 mW. Every tile script passed (fanout 17 loads against 24, every refit stage between 516.9 and 892.8 ps,
+SLVT 19.6%, floorplan, four-state reset, scan shift through 2 of 2 chains).
+
+Top, to global route
+~~~~~~~~~~~~~~~~~~~~
+
+- The first floorplan, on ``45ed98c``, stopped in ``scan_swap``: ``u_regs/s_axil_arready$_DFF_PN0_ is a
+  DFFASRHQNx1_ASAP7_75t_L, which has no scan twin``. The asynchronous clear of that commit had made the four
+  ready flops cells that no scan flop replaces, so ``9b9a409`` gates the readies instead and every flop stays
+  a scan flop with a synchronous reset.
+- ``signoff run --early`` on the placed top stopped in the SDC: ``no SRAM derate for corner SS``. Sign-off
+  names its corners SS, TT and FF, which ``00380ab`` takes. It then passed ``sdc`` (21 of 21), ``constrained``
+  and ``exceptions``, and each corner's session printed its own factors.
+- On the placed top, with ideal clocks and placement parasitics, the worst path from an SRAM output has
+  +354.6 ps of setup at SS with the new derate (337.9 ps from clock to ``rd_out``), and the worst path into an
+  SRAM input +572.0 ps. The new derate does not set the top's worst paths.
+- The tree's repair stopped twice at OpenROAD's default cap of hold buffers, 20% of the instances:
+  ``[INFO RSZ-0032] Inserted 10528 hold buffers.`` then ``[ERROR RSZ-0060] Max buffer count reached.`` The first
+  time the flow also raised the SRAM's hold checks by 1.55 at FF, because the flow times both corners in one
+  session (6,091 endpoints under the 25 ps margin). With the flow's SRAM hold checks at 1.10 (``3f0ac9f``; an
+  early ``-cell_check`` derate moves hold checks and a late one setup checks, tried on the placed top) 5,821
+  endpoints remained, against 5,297 to 5,436 in runs top 17 to 19, and the cap stopped the repair again.
+  ``ddae047`` raises the cap to 30%. The repair then inserted 12,561 hold buffers (9,249 in run top 19).
+- Of the 11,403 instances named ``hold*`` after the tree, 7,400 feed a scan input (``SI``) in the spine
+  units (``u_stream_in`` 3,046, ``u_collector`` 2,695, ``u_feeder`` 1,160, ``u_input_buffer`` 499), counted by
+  following each buffer chain to its sink on ``4_cts.odb``. The chains are stitched in placement strips after
+  global placement (``SCAN_REORDER`` is 0), so links cross clock leaves; this placement, from new RTL, gave more
+  such links under the margin than those of runs top 17 to 19. The cause was not analysed further.
+- Global route: 0 overflow, 1,021 hold buffers for 853 endpoints, worst setup after its repair -63.5 ps on
+  ``u_tile7/scan_in[0]`` (placement-style estimate on global routes), the same path family as run top 19's
+  sign-off miss (``scan_in[3]`` to ``u_tile3/scan_in[0]``).
+
+Top, route and ECO
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   Stage                 Start (UTC)  End (UTC)  Minutes  Status
+   top-route             02:15:54     03:29:12   73.3     ok      0 violations (42.0 minutes in run top 19)
+   top-eco-extraction    03:29:13     03:31:31   2.3      ok
+   top-eco               03:31:31     03:35:02   3.5      ok      2,217 cells added, 56 resized
+   top-unroute           03:35:03     03:35:25   0.4      ok      then stopped (below)
+
+The detailed route's first pass ended with 11,849 violations and its first repair pass took 27 minutes, so the
+route took 73.3 minutes. The bench runs of the new tests, the early sign-off and the planted-failure run of the
+tile scripts shared the machine during it. The ECO read sign-off's SS and FF extraction of the first route with
+the flow's SDC (SRAM delays 1.55 late and 0.70 early, SRAM setup checks 1.55 and hold checks 1.10):
+
+.. code-block:: text
+
+   eco: before, slow corner: worst setup slack -22.70 ps, worst hold slack -93.09 ps, 169 hold endpoints below 0
+   eco: before, fast corner: worst setup slack 203.74 ps, worst hold slack -62.22 ps, 652 hold endpoints below 0
+   eco: after repair, on the parasitics read and estimates for changed nets, slow corner: worst setup slack 45.57 ps, worst hold slack 28.29 ps, 0 hold endpoints below 0
+   eco: after repair, on the parasitics read and estimates for changed nets, fast corner: worst setup slack 183.76 ps, worst hold slack 20.00 ps, 0 hold endpoints below 0
+
+Run top 18, with the SRAM at 10% each way, read -5.59 ps of setup at SS, -77.21 ps of hold at SS and -58.65 ps
+at FF at the same point. The second route of the ECO's placement was stopped at 03:35, at its start, because
+the route, the final round, the final stage and the top's sign-off could not end within the session. The top
+was therefore not routed after its ECO, and sign-off did not run on it.
+
+Not run in runs tile 11 and top 20: the top's second route, final round, final stage and sign-off, the top's
+scripts (reports, flat timing, four-state reset, scan shift), sign-off's timing with the SRAM derate on any
+routed top, and ``make signoff`` as a whole with a planted failure of a tile script.
+
 Run of record: commit fe86644 (runs "tile 10" and "top 18")
 -----------------------------------------------------------
 

@@ -393,3 +393,25 @@ that the stage was not reached.
      - 0 routing violations; DRC passes (560 of 2,800 windows); sign-off's slack check fails on that path alone
      - -
      - Rebuild from a clean checkout (run top 19)
+   * - tile 11
+     - tile
+     - as tile 10 (tile RTL, constraints and flow unchanged); clone started at ``f838982``
+     - GDS; whole sign-off run
+     - +20.3 (sign-off)
+     - 0
+     - met, +8.2 ps at FF (sign-off)
+     - 0
+     - 0
+     - as tile 10
+     - Rebuild from a clean checkout (runs tile 11 and top 20)
+   * - top 20
+     - top
+     - readies gated by the reset synchronizer (``9b9a409``); SRAM derated by the kit's corner spread; hold-buffer cap 30% (``ddae047``)
+     - first detailed route, 0 violations; the ECO's repair written, not routed (stopped to end the session)
+     - -63.5 (global route, flow estimate, ``u_tile7/scan_in[0]``); -22.7 on the first route (sign-off's extraction, flow SDC), +45.6 after the ECO's repair (estimates)
+     - -
+     - 12,561 hold buffers after the tree, 1,021 at global route; first route -93.1 ps at SS, -62.2 ps at FF (sign-off's extraction), +28.3 and +20.0 after the ECO's repair (estimates)
+     - 0
+     - 0 routing violations on the first route; no DRC run
+     - -
+     - Rebuild from a clean checkout (runs tile 11 and top 20)

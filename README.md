@@ -16,48 +16,54 @@ M8 and M9 mesh.
 ## Status
 
 Not signed off as a whole. The design counts as signed off when one `make signoff` run from a clean checkout
-gives `SIGNOFF PASS` at both levels and the project's scripts pass on the same databases. The run of record
-below passed the tile and failed the top on 3 pins over the slew limit by at most 4.5 ps.
+gives `SIGNOFF PASS` at both levels and the project's scripts pass on the same databases.
 
-- Run of record: `make signoff` in a fresh clone of commit `fe86644` with an empty `build/`, from 01:09 UTC on
-  2026-12-26 (`runs/rebuild.rst`; its tile is run "tile 10" and its top run "top 18"). It took 6 hours 10 minutes (01:09:14 to 07:19:06), against an aim of six hours.
-- Tile: `SIGNOFF PASS, 26 checks` with `--record`, figures identical to runs tile 8 and tile 9, and every
-  project script passed. `signoff run --release` on its databases passed 28 checks, the six planted faults of the
-  tile's own checks among them, and `make tile-handoff` wrote its views, which `make handoff-check`'s tile line
-  read back (`runs/release.rst`).
-- Top: `SIGNOFF FAIL` (27 checks passed, failed: electrical). Three pins are over the 320 ps slew limit at SS,
-  by at most 4.5 ps: `place13767/A` and `u_tile6/fb_data[53]` behind a BUFx2 that the final ECO round inserted on
-  a 132 um net, and `u_tile3/fb_data[2]` at the end of 176 um of wire from a BUFx6f. Setup (+32.7 ps at SS) and
-  hold (+11.5 ps at FF) pass, and so do LVS, IR drop, the routing check, the gate-level bench, the mutants
-  and DRC (560 of 2,800 windows). The project's flat timing agrees: the same 3 slew pins at SS, none at FF, and hold across the tile
-  boundary at FF within 4.5 ps of the view-based top, both positive. Reports, four-state reset and scan shift (10 of 10 chains) pass.
-- Run "top 19" (not of record): the top of the same clone rebuilt from its placement repair onwards on commit
-  `bcb24fc`, which buffers every wire over 80 um in each `repair_design`. `SIGNOFF FAIL` with 27 checks passed,
-  electrical among them (worst slew 250.5 ps at SS), and only `slack` failed (`runs/rebuild.rst`): setup at SS
-  misses by 127.7 ps on one path, `scan_in[3]` to `u_tile3/scan_in[0]`, through
-  BUFx2 buffers that the ECO rounds' long-wire repair inserted with no wire on their new nets. Commits `d40ba72`
-  and `6bc6699` take the long-wire repair out of the ECO rounds and give the nets that a round creates a placement
-  wire estimate; on this run's databases the rounds then read +21 to +26 ps of setup at SS (trials, not routed).
-  The flow as committed has not run end to end.
+Since the last run of record, three changes came in, and the top must be laid out and signed off again on them:
+
+- The readies `s_axis_tready`, `s_axil_awready`, `s_axil_wready` and `s_axil_arready` are gated by their
+  reset synchronizer (`9b9a409`), so no port accepts a transfer at edge 2 of a reset, when the logic behind it
+  is already in reset. The bench's reset runs check it and failed on the earlier RTL (`runs/rtl_freeze.rst`).
+- The typical-only SRAM is derated by the spread of the kit's own cells between corners: delays 1.55 late at SS
+  and 0.70 early at FF, and 10% the other way, with its checks raised by the corner's late factor
+  (`constraints/`, `scripts/sram_derate.py`). It was 10% each way.
+- `make signoff` fails when the tile's sign-off or any of the tile's scripts fails (`runs/faults.rst`).
+
+Runs "tile 11" and "top 20" of this work (`runs/rebuild.rst`, commits `f838982` to `1d15a0f`, not a run of
+record):
+
+- Tile: `SIGNOFF PASS, 26 checks` with `--record`, the same figures as run tile 10, and every tile script passed.
+  The tile's RTL, constraints and flow did not change.
+- Top: placed, tree, global route (0 overflow), first detailed route (0 violations) and the ECO's repair, which
+  was not routed: the second route was stopped at its start to end the session. Its tree needed 12,561
+  hold buffers (9,249 in run top 19) and the hold repair's cap was raised to 30% of the instances (`ddae047`).
+  The top was not signed off in this run.
+
+The run of record is still `make signoff` of commit `fe86644` (runs tile 10 and top 18): tile `SIGNOFF PASS`,
+top `SIGNOFF FAIL` on 3 pins over the slew limit by at most 4.5 ps, in 6 hours 10 minutes. Its top predates the
+three changes above, so its figures no longer describe the design as committed.
+
+- Run "top 19" (not of record, commit `bcb24fc`): `SIGNOFF FAIL` with 27 checks passed, electrical among them
+  (worst slew 250.5 ps at SS), and only `slack` failed: setup at SS misses by 127.7 ps on one path, `scan_in[3]`
+  to `u_tile3/scan_in[0]`, through BUFx2 buffers that the ECO rounds' long-wire repair inserted with no wire on
+  their new nets. Commits `d40ba72` and `6bc6699` took the long-wire repair out of the ECO rounds.
 - The top is built on tile views that carry the 320 ps slew limit on every input and tabulate setup and hold
-  over the pin's slew, and flat timing fails on any slew miss. Every top before run top 17, run "top 11" with its
-  whole `SIGNOFF PASS` among them, was built and judged on views without them, and flat timing of one such top
-  found 729 pins over the limit behind the tile inputs (`runs/tile_pin_slew.rst`).
+  over the pin's slew, and flat timing fails on any slew miss (`runs/tile_pin_slew.rst`).
 
 The figures in the table below are from runs tile 10 and top 18 of commit `fe86644` unless a row names another
-run; tile 10 gave the same sign-off figures as tiles 8 and 9.
+run; tiles 10 and 11 gave the same sign-off figures as tiles 8 and 9. The top's rows predate the gated readies
+and the SRAM derate.
 
-The RTL is frozen at commit `aba7718` (`runs/rtl_freeze.rst`, with the outlines of both levels as built: tile
+The RTL was frozen at commit `aba7718` and changed once after, at `9b9a409` (`runs/rtl_freeze.rst`, with the outlines of both levels as built: tile
 131.76 x 131.76 um, top 695 x 400 um, the die area goals of the specification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, `cycles_per_block * LANES` | at most 48 | 48 (48 cycles per block, `LANES` 1) | bench `test=workload`, tile 10 and top 18 sign-off runs |
-| Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs | top 18, tile 10 |
+| Bench on RTL, both levels | every run passes | 16 of 16 top runs, 15 of 15 tile runs, with the reset handshake checks | tile 11; `make bench` on `9b9a409` |
 | Coverage, lines and branches | at least 90% | passes at both levels | tile 10 and top 18 sign-off runs |
 | Mutants caught, tile | at least 85%, 70% in control | 90% (27 of 30), 85% (17 of 20), 6 survivors listed in `runs/signoff.rst`, of which 23 is proved equivalent | tile 10; `make equivalence` |
 | Mutants caught, top | at least 85%, 70% in control | 86.7% (26 of 30), 85% (17 of 20); 7 survivors (9, 12, 16, 18, 90, 102, 108). The kernel stopped the check's equivalence proof (out of memory, as `scripts/oom_guard.py` intends), so no survivor was tried for equivalence, and 12, not among the survivors of earlier runs in `runs/signoff.rst`, is proved equivalent by the check's own proof in run top 19 (90% of all, 27 of 30, and 85% of control there; `runs/signoff.rst`); 18 is proved equivalent by `make equivalence` | top 18, top 19; `make equivalence` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with `--release` 28 checks | tile 10 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with `--release` 28 checks | tile 10; tile 11 (26 checks, same figures) |
 | Tile setup and hold at SS, TT and FF, routed | no violation | met, 20.3 ps setup, 8.2 ps hold | tile 10 |
 | Tile cells | at most 72,000 (1.5 x 48,000) | passes (73,582 synthesized; sign-off's count is under the limit) | tile 10 |
 | Tile IR drop, DRC, LVS, gate-level bench | at most 1%, clean, clean, every run | 0.27%, pass, pass, 24 of 24 | tile 10 |
@@ -82,8 +88,22 @@ Open items stand in the run records. `signoff/pending` is empty: no sign-off che
 a limit that misstates the specification, the top's slew limit was met at its third attempt on the present views
 (run top 19, after runs top 17 and top 18 missed it), and the setup miss of run top 19 has had one attempt. Still open:
 
-- The design is not signed off. The run of record failed the top's electrical check on 3 slew pins (up to
-  324.5 ps against 320). Release 1.0 is complete for the tile only (`runs/release.rst`).
+- The design is not signed off. The top has not been laid out and signed off with the gated readies and the
+  SRAM derate; the next `make signoff` from a clean checkout at the start of a session is the run that can
+  close it. The run of record failed the top's electrical check on 3 slew pins (up to 324.5 ps against 320).
+  Release 1.0 is complete for the tile only (`runs/release.rst`).
+- Whether the routed top meets the SRAM derate is not known. On the placed top with ideal clocks the worst path
+  from an SRAM output has +354.6 ps of setup at SS. On the first route of run top 20, on sign-off's extraction
+  and before the ECO's repair, the top read setup -22.7 ps at SS, hold -93.1 ps at SS and -62.2 ps at FF, against
+  -5.6, -77.2 and -58.7 ps in run top 18 with the old derate (the worst paths were not looked at). The ECO's
+  repair read +45.6 ps of setup at SS and +20.0 ps of hold at FF, with estimates for its new nets, and was not
+  routed. Sign-off's own timing with the derate has not run on a routed top, so no miss stands in
+  `signoff/pending`.
+- `make signoff` with a planted failure of a tile script was not run whole; `make signoff-tile` was, and
+  failed as it must (`runs/faults.rst`).
+- `scripts/signoff_stamp.py` takes the digest of a level's inputs when it stamps a run, at the end of the run,
+  not at its start, so a source changed while a sign-off run goes on would be stamped as if the run had read
+  it. In run tile 11 the top's SDC changed during the tile's sign-off; the tile's checks do not read it.
 - Cause of the slew misses (`runs/rebuild.rst`): the slew of a long feeder net to a tile input is its wire's
   own, and the placement estimate misses it by up to 2.1 times (a bus wire coupled to its neighbours over its
   whole length), so placement repair (target 256 ps) left such nets with one driver; and the final ECO round
@@ -97,7 +117,8 @@ a limit that misstates the specification, the top's slew limit was met at its th
   deliver; the views cover the top's side (`runs/tile_pin_slew.rst`).
 - The top's tree is balanced at SS alone and carries 11,663 hold buffers in run top 18 (9,322 after the tree,
   685 at global route, 608 in the ECO; 12,264 in run top 19); the plan's saving (review row R10) is not met in effect
-  (`runs/top_route_6.rst`). No new tree was tried after runs top 12 to 14.
+  (`runs/top_route_6.rst`). No new tree was tried after runs top 12 to 14. Run top 20 needed 12,561 after the
+  tree and 1,021 at global route, 7,400 of the tree's on scan links of the spine units (`runs/rebuild.rst`).
 - CI passed in 29.2 minutes on commit `fe86644`, against an aim of 20. On `cccc0be` (26.6 minutes) the mutant
   check's two proof sessions of the whole top set it; the parts of the later run were not timed (`runs/ci.rst`).
 - Mutants with no test: the tile's six and the top's seven of the run of record (top 12 first survived there).
@@ -139,7 +160,7 @@ streams it passed in 25.6 minutes in a clean clone here (`runs/ci.rst`). `.ci/ru
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, sign-off's SPEF for each corner, SDC for `func` and `shift` at each corner, the fanout and stage-balance reports and a README for each level in `build/handoff`, from the existing databases and sign-off runs; builds no flow stage |
 | `make handoff-check` | reads the hand-off views back: LEF and Liberty in OpenROAD through a one-instance wrapper, GDS in KLayout |
 | `make handoff-check-test` | runs the same check on a tile LEF with one pin renamed, which must fail |
-| `make signoff` | rebuilds both levels to GDS and runs `signoff --record` at both levels with the project's scripts (reports, flat timing, four-state reset and scan shift); the top is placed while the tile is routed, and laid out while the tile is signed off; the top's sign-off runs at `-j 6` with the project's scripts beside it; outside CI |
+| `make signoff` | rebuilds both levels to GDS and runs `signoff --record` at both levels with the project's scripts (reports, flat timing, four-state reset and scan shift); the top is placed while the tile is routed, and laid out while the tile is signed off; the top's sign-off runs at `-j 6` with the project's scripts beside it; it fails when any sign-off run or script fails; outside CI |
 | `scripts/stage_report.py build` | the start, end and elapsed time of each stage of `make signoff` (`build/stage_times.tsv`) and of each flow step |
 
 The sign-off command `signoff` is a tool that the project needs and does not contain. Only its
