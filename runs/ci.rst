@@ -81,3 +81,10 @@ Which stream set the 29.2 minutes is therefore not known.
 ``.ci/run`` in a clean clone of commit ``1e39ab1``, with an empty ``HOME``, passed in 1,711 s (28.5 minutes) on
 an otherwise idle machine, with the top's placement now buffering wires over 80 um. Its parts were not timed
 one by one.
+
+``.ci/run`` in a clean clone of commit ``1d15a0f``, with an empty ``HOME``, passed in 2,370 s (39.5 minutes),
+from 03:35:40 to 04:15:10 UTC on 2026-12-27. The layout stream set that time: tile placement took 21.1 minutes
+beside the mutant check (which passed in 1,017 s with the same seven survivors as before), then the placed
+tile's views, and the top's synthesis, floorplan and placement 11.9 minutes. From 04:07 a sign-off timing run on
+another clone shared cores 0 to 6, which the function stream had left by then. Why tile placement took 21.1
+minutes here was not analysed; the flow and the tile did not change.

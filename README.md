@@ -97,7 +97,11 @@ a limit that misstates the specification, the top's slew limit was met at its th
   and before the ECO's repair, the top read setup -22.7 ps at SS, hold -93.1 ps at SS and -62.2 ps at FF, against
   -5.6, -77.2 and -58.7 ps in run top 18 with the old derate (the worst paths were not looked at). The ECO's
   repair read +45.6 ps of setup at SS and +20.0 ps of hold at FF, with estimates for its new nets, and was not
-  routed. Sign-off's own timing with the derate has not run on a routed top, so no miss stands in
+  routed. Sign-off's timing check alone ran on that first route, before the ECO (`runs/rebuild.rst`): with the
+  derate of each corner the worst path from an SRAM output has +0.27 ns of setup at SS and the worst SRAM input
+  +0.38 ns, and the SRAMs' write-data inputs of `u_collector` miss hold at SS by 0.03 ns, where sign-off raises
+  the hold check by 1.55 and the flow by 1.10 only. Whether the ECO's 25 ps hold margin covers that 22.5 ps gap at
+  SS was not seen, since the top was not routed after its ECO and no whole sign-off ran, so no miss stands in
   `signoff/pending`.
 - `make signoff` with a planted failure of a tile script was not run whole; `make signoff-tile` was, and
   failed as it must (`runs/faults.rst`).
@@ -119,7 +123,8 @@ a limit that misstates the specification, the top's slew limit was met at its th
   685 at global route, 608 in the ECO; 12,264 in run top 19); the plan's saving (review row R10) is not met in effect
   (`runs/top_route_6.rst`). No new tree was tried after runs top 12 to 14. Run top 20 needed 12,561 after the
   tree and 1,021 at global route, 7,400 of the tree's on scan links of the spine units (`runs/rebuild.rst`).
-- CI passed in 29.2 minutes on commit `fe86644`, against an aim of 20. On `cccc0be` (26.6 minutes) the mutant
+- CI: `.ci/run` on `1d15a0f` in a clean clone with an empty `HOME` passed in 39.5 minutes, set by its layout
+  stream (`runs/ci.rst`), against an aim of 20. It passed in 29.2 minutes on commit `fe86644`. On `cccc0be` (26.6 minutes) the mutant
   check's two proof sessions of the whole top set it; the parts of the later run were not timed (`runs/ci.rst`).
 - Mutants with no test: the tile's six and the top's seven of the run of record (top 12 first survived there).
   Three are proved equivalent at their level's ports: tile 23 and top 18 by `make equivalence`
