@@ -267,3 +267,12 @@ export ECO_DRIVE_SLEW_PS = 256
 # 43 ps less setup and 11 ps less hold than the ECO session had left, on paths through its new cells.
 export ECO_SETUP_MARGIN_PS = 45
 export ECO_HOLD_MARGIN_PS = 20
+
+# The ECO rounds check hold at the SRAM inputs with sign-off's SS factor, 1.55, at both corners. The flow's SDC
+# raises those checks by 1.10 only, since it times both corners at once and 1.55 at FF would add buffers that
+# sign-off's FF check does not ask for, while sign-off at SS raises them by 1.55: with the SRAM's flat 50 ps of
+# hold, 22.5 ps more. On run top 20's first route, in one session a corner on sign-off's extraction (not a
+# sign-off run), 70 of the 828 SRAM inputs missed hold at SS with 1.55 (worst -26.8 ps, result SRAM write data),
+# and the ECO's 20 ps margin at 1.10 alone would leave them at -2.5 ps or more. On the ECO's placement with
+# placement estimates, 30 SRAM inputs had under 45 ps of hold at FF, which is what 1.55 there costs in buffers.
+export ECO_HOLD_CHECK_DERATES = */fakeram_256x128 1.55

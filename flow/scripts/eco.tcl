@@ -134,6 +134,22 @@ if { [info exists ::env(FLOW_SDC_FILE)] } {
   eco_report "after the SDC is read on the present tree"
 }
 
+# Hold checks of named library cells raised to sign-off's largest factor
+# ECO_HOLD_CHECK_DERATES holds pairs of a library cell pattern and a factor. The session times slow and fast at
+# once, and one derate serves both corners, so the factor is the largest that sign-off takes at any corner: a
+# check is then repaired to that corner's figure, and over-repaired at the others.
+if { [info exists ::env(ECO_HOLD_CHECK_DERATES)] && $::env(ECO_HOLD_CHECK_DERATES) ne "" } {
+  foreach {pattern factor} $::env(ECO_HOLD_CHECK_DERATES) {
+    set cells [get_lib_cells -quiet $pattern]
+    if { [llength $cells] == 0 } {
+      error "eco: ECO_HOLD_CHECK_DERATES names $pattern, which matches no library cell"
+    }
+    set_timing_derate -early $factor -cell_check $cells
+    puts "eco: hold checks of $pattern raised by $factor"
+  }
+  eco_report "after the hold checks are raised"
+}
+
 # Wire estimate for the nets that the repair creates or changes
 # The placement estimate is set on every net, and the extraction is then read again over it, so that a net that
 # the repair creates or changes is estimated from its placement, where it would otherwise carry no wire at all
