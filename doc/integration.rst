@@ -303,7 +303,8 @@ Timing model               typical only (0.7 V, 25 C), used at SS and FF as well
 Derating                   delays 1.55 late at SS and 0.70 early at FF, 10% the other way and at TT; setup and
                            hold checks raised by the corner's late factor (both mode SDCs); these cover the
                            spread of the kit's own cells between corners (``scripts/sram_derate.py``)
-Hold at every input        50 ps, 77.5 ps derated at SS and 55 ps at TT and FF (55 ps in the flow)
+Hold at every input        50 ps, 77.5 ps derated at SS and 55 ps at TT and FF; the flow repairs to 55 ps up to
+                           the first route and to 77.5 ps at both corners in its ECO rounds
 Clock pins                 planned 50 ps ahead of the register tree, 63.4 to 77.5 ps ahead after the tree of
                            run "top 11" (placement estimate)
 Power                      3 mW each, for the top's power and drop checks (the specification's figure)

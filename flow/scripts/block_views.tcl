@@ -18,8 +18,16 @@ if {[info exists ::env(VIEW_MACRO_LIBS)]} {
 }
 
 # Read the database and its constraints without the port drivers
-# write_timing_model would count the driving cell into every arc.
+# write_timing_model would count the driving cell into every arc. Where VIEW_SIGNOFF_CORNER names a sign-off
+# corner (SS, TT or FF), VIEW_SDC is the level's own SDC, read on the built tree with that corner named, as
+# sign-off reads it: the figures that depend on the corner, such as the top's SRAM derates, are then the
+# corner's. Without it, VIEW_SDC is an SDC that the flow wrote, with the figures of the flow's session.
 read_db $::env(VIEW_DB)
+if { [info exists ::env(VIEW_SIGNOFF_CORNER)] && $::env(VIEW_SIGNOFF_CORNER) ne "" } {
+  set ::SIGNOFF_CORNER $::env(VIEW_SIGNOFF_CORNER)
+  set ::clock_tree_built 1
+  puts "block_views: $::env(VIEW_SDC) read at sign-off corner $::SIGNOFF_CORNER on the built tree"
+}
 set source [open $::env(VIEW_SDC)]
 set constraints [file tempfile constraints_file .sdc]
 foreach line [split [read $source] "\n"] {
