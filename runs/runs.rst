@@ -415,3 +415,14 @@ that the stage was not reached.
      - 0 routing violations on the first route; no DRC run
      - -
      - Rebuild from a clean checkout (runs tile 11 and top 20)
+   * - top 21
+     - top
+     - as top 20 (commit ``27c253b``): ECO rounds check SRAM hold at 1.55 at both corners; tile 11 unchanged. Resumed from run top 20's build: tree, global route and first route are top 20's
+     - GDS; whole sign-off run at ``-j 6``: ``SIGNOFF PASS``, 28 checks
+     - +13.8 (sign-off, SS)
+     - 0
+     - met, +9.5 ps at FF, +28.9 ps at SS, +19.6 ps at TT (sign-off); 0 pins over the slew limit (worst 264.3 ps); 12,561 hold buffers after the tree, 16,114 in all
+     - 0
+     - 0 routing violations; DRC passes (560 of 2,800 windows)
+     - 5,967 (sign-off)
+     - Rebuild from a clean checkout (run top 21)
