@@ -88,9 +88,10 @@ with one instance of the block. It then reads the GDS in KLayout. Both levels pa
    check_gds: bc7e_top: M9: 228 pin shapes, 2 labels
    handoff_check: PASS, bc7e_top: LEF and Liberty at slow, typical, fast, GDS and LEF
 
-The inputs without setup and hold arcs are ``scan_en`` and ``test_mode`` at both levels, and at the top also the
-two resets (their hold check is dropped in the constraints) and the 35 AXI4-Lite input bits that the register map
-leaves unread. The top's two outputs without an arc are ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, which are
+The inputs without setup and hold arcs are ``scan_en`` and ``test_mode`` at the tile, and at the top the two
+resets (their hold check is dropped in the constraints) and the 35 AXI4-Lite input bits that the register map
+leaves unread; at the top ``scan_en`` and ``test_mode`` have both since the models read the top's own SDC (below).
+The figures above are those of the hand-off of runs tile 8 and top 11. The top's two outputs without an arc are ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, which are
 constant. Each supply of a level carries one label, on one of its straps, so the check requires that label on
 one strap and every other strap on a pin shape of its layer.
 
@@ -150,3 +151,31 @@ top fanout report                               4 s
 The stage-balance report prints 1,856 warnings about objects named ``NULL``, two for each of the tile's 928
 drivers without annotation, while it sorts out the drivers without loads. The same script runs in
 ``make reports``. The cause was not examined.
+
+Top views at each sign-off corner (run "top 21")
+------------------------------------------------
+
+The top's Liberty models were written from the flow's ``6_final.sdc``, which the flow writes from a session that
+times slow and fast at once, so that its SRAM derates are those of both corners together (delays 0.70 and
+1.55, checks 1.10 and 1.55), and which takes the resets, ``scan_en`` and ``test_mode`` out of setup. Since
+commit ``d976933`` each model reads the top's own functional SDC with the corner named
+(``VIEW_SIGNOFF_CORNER``), on the built tree, as sign-off reads it, with ``scan_en`` and ``test_mode`` left free
+(``TEST_CONTROLS_FREE``) so that the scan arcs stay in the model.
+
+Before the change, both ways were run once at SS on the final database of run top 21 with sign-off's SS
+extraction, outside the project's targets. The 770 timing arcs that both models hold have the same values. The
+model from the SDC holds 16 more: setup of ``core_rst_n``, ``cfg_rst_n``, ``scan_en`` and ``test_mode`` against
+their clocks, combinational arcs from the resets and ``test_mode`` to ``s_axis_tready`` and the AW, W and AR
+readies (the readies fall with the reset pin through the synchronizer's asynchronous clear), and the clock tree
+arcs of ``core_clk`` against ``cfg_clk``.
+
+``make handoff`` and ``make handoff-check`` then ran in the clone of run top 21 on ``d976933``. Both levels
+pass; the top's inputs with setup and hold arcs are now 293 of 330 (``scan_en`` and ``test_mode`` gained them;
+the resets have setup arcs only, since their hold check is dropped):
+
+.. code-block:: text
+
+   check_views: bc7e_top bc7e_top_slow.lib: clock pins cfg_clk, core_clk; 180 of 182 outputs with a clock-to-output arc, 293 of 330 inputs with setup and hold arcs
+   check_views: bc7e_top bc7e_top_fast.lib: PASS, 516 pins alike in LEF and Liberty, 15 sample ports with their arcs
+   check_gds: bc7e_top: PASS, outline and 516 pins of the LEF found in the GDS
+   handoff_check: PASS, bc7e_top: LEF and Liberty at slow, typical, fast, GDS and LEF

@@ -22,7 +22,9 @@ which changed only the hand-off views and the integration guide. The design coun
 `make signoff` run; this one was not from a clean checkout: it took run top 20's `build/` from a clone of
 `ddae047`, whose layout inputs differ from `27c253b` only in the ECO's script and the top's `config.mk`, so the
 tile and the top up to its first route were kept, and the ECO, both later routes, the final stage and both
-sign-offs ran again. A clean `make signoff` of this commit has not been run.
+sign-offs ran again. A clean `make signoff` of this commit has not been run. `make handoff` and
+`make handoff-check` pass on the same databases at `d976933`, whose top models read the top's own SDC at each
+sign-off corner (`runs/handoff.rst`).
 
 Three changes since the previous run of record (`fe86644`, runs tile 10 and top 18) are in this result:
 
@@ -89,7 +91,10 @@ a limit that misstates the specification, and the last whole runs of both levels
   ECOs), against 11,663 in run top 18; 7,400 of the tree's are on scan links of the spine units. The plan's
   saving (review row R10) is not met (`runs/top_route_6.rst`), and no new tree was tried after runs top 12 to 14.
 - Margins of the signed-off top that are small: setup +13.8 ps at SS, hold +9.5 ps at FF, port skew 41.2 ps
-  against 47, clock pin slew 53.9 ps against 60 (33.4 ps in run top 18; the cause was not looked at).
+  against 47, clock pin slew 53.9 ps against 60 (33.4 ps in run top 18). That pin is one of nine flops of
+  `u_feeder/quad_clk` behind the leaf buffer `clkbuf_4_2_0_u_feeder/quad_clk` (BUFx12f), which the tree placed
+  30 to 34 um from them: 10.9 ps at its output, 52 to 54 ps at the flops over 9.7 fF of wire (a session at TT
+  on sign-off's extraction). No ECO moved or resized it.
 - CI: `.ci/run` on `1d15a0f` in a clean clone with an empty `HOME` passed in 39.5 minutes, set by its layout
   stream (`runs/ci.rst`), against an aim of 20. It passed in 29.2 minutes on commit `fe86644`.
 - Mutants with no test: the tile's six and the top's seven. Three are proved equivalent at their level's ports:
