@@ -88,3 +88,8 @@ beside the mutant check (which passed in 1,017 s with the same seven survivors a
 tile's views, and the top's synthesis, floorplan and placement 11.9 minutes. From 04:07 a sign-off timing run on
 another clone shared cores 0 to 6, which the function stream had left by then. Why tile placement took 21.1
 minutes here was not analysed; the flow and the tile did not change.
+
+``.ci/run`` in a clean clone of commit ``bca989f``, with an empty ``HOME``, passed in 2,212 s (36.9 minutes),
+from 09:43:19 to 10:20:11 UTC on 2026-12-27, on an otherwise idle machine. The layout stream set that time again:
+tile placement took 19.4 minutes beside the mutant check (which passed in 1,009 s), and the top's synthesis to
+placement ended at 10:17:52. The parts were not analysed further.
