@@ -18,7 +18,9 @@ Ports
 Every input port is captured by a register directly behind its pin, and every output port is driven by a
 register. Three ready inputs are the exception. ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready``
 also select the next value of their channel's output registers in the same cycle, because the handshake
-rules require the next data to follow a transfer at once.
+rules require the next data to follow a transfer at once. The reset pins are the other exception.
+``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall as soon as the reset pin
+of their domain falls (see `Resets`_).
 
 Clocks, resets and test
 -----------------------
