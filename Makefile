@@ -13,7 +13,7 @@ ifeq ($(MAKELEVEL),0)
 $(info $(shell $(PYTHON) $(ROOT)/scripts/keep_dates.py $(ROOT)))
 endif
 
-.PHONY: all model vectors bench mutants coverage equivalence ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x scan-shift-tile scan-shift-top reset-x-tile reset-x-top reports tile-reports top-reports tile-fanout tile-stage-balance tile-slvt tile-floorplan-check top-fanout top-routed-wires top-slvt top-floorplan-check flat-timing handoff handoff-check handoff-check-test signoff signoff-tile signoff-top clean
+.PHONY: all model stamp-test vectors bench mutants coverage equivalence ci ci-function ci-mutants ci-layout-side ci-layout scan-shift reset-x scan-shift-tile scan-shift-top reset-x-tile reset-x-top reports tile-reports top-reports tile-fanout tile-stage-balance tile-slvt tile-floorplan-check top-fanout top-routed-wires top-slvt top-floorplan-check flat-timing handoff handoff-check handoff-check-test signoff signoff-tile signoff-top clean
 
 all: ci
 
@@ -23,6 +23,10 @@ model:
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
+
+# The sign-off stamp's own test, on a small project in a temporary folder
+stamp-test:
+	$(PYTHON) scripts/test_signoff_stamp.py
 
 # Testbench on the RTL, for both levels
 bench:
@@ -64,7 +68,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-function ci-mutants ci-layout-side
 
 ci-function:
-	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) model bench coverage
+	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) model stamp-test bench coverage
 
 # The mutant runs and the survivors' proofs start only when the longer proof session ends (13 minutes in), and
 # took 11 minutes after it at -j 5 (runs/ci.rst); by then the function stream has long ended, so they take
@@ -257,6 +261,7 @@ signoff:
 signoff-tile: tile-final
 	status=0; \
 	if ! $(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_tile; then \
+	  $(PYTHON) scripts/signoff_stamp.py begin $(SIGNOFF_OUT)/bc7e_tile && \
 	  $(STAGE) signoff-tile taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/bc7e_tile.toml -j $(SIGNOFF_TILE_JOBS) --record || status=$$?; \
 	  $(PYTHON) scripts/signoff_stamp.py write $(SIGNOFF_OUT)/bc7e_tile; \
 	fi; \
@@ -277,6 +282,7 @@ signoff-top: top-layout
 
 signoff-top-run:
 	if ! $(PYTHON) scripts/signoff_stamp.py check $(SIGNOFF_OUT)/bc7e_top; then \
+	  $(PYTHON) scripts/signoff_stamp.py begin $(SIGNOFF_OUT)/bc7e_top && \
 	  $(STAGE) signoff-top $(PYTHON) scripts/oom_guard.py signoff run signoff/bc7e_top.toml -j $(SIGNOFF_TOP_JOBS) --record; \
 	  status=$$?; \
 	  $(PYTHON) scripts/signoff_stamp.py write $(SIGNOFF_OUT)/bc7e_top; \

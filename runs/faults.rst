@@ -204,6 +204,32 @@ line was seen in the make signoff of run top 20, whose top layout first stopped 
    signoff: exit status of the tile's sign-off and scripts 0, top layout 2, top sign-off 1
    make: *** [Makefile:235: signoff] Error 1
 
+Sign-off stamp taken at the run's start
+---------------------------------------
+
+``scripts/signoff_stamp.py`` took the digest of a level's inputs when it stamped a run, at the run's end, so a
+source changed while the run went on would have been stamped as if the run had read it. ``make signoff`` now
+calls ``signoff_stamp.py begin`` before each level's sign-off run, which records the content of the project's
+files and of the inputs of the folder's last report, and the time; ``write`` stamps only when those inputs
+still have that content and every other input of the new report is older than that time.
+``scripts/test_signoff_stamp.py`` (``make stamp-test``, part of ``make ci``) plays six runs on a small project in
+a temporary folder. On the new script all six give the expected result; on the script of commit ``d8a262b``
+(``STAMP_SCRIPT=`` that copy) four fail, as they must:
+
+.. code-block:: text
+
+   pass inputs unchanged: write said 'signoff_stamp: build/signoff/level stamped'; check exited 0
+   FAIL RTL edited while the run went on: write said 'signoff_stamp: build/signoff/level stamped'; check exited 0
+   FAIL a listed input written while the run went on: write said 'signoff_stamp: build/signoff/level stamped'; check exited 0
+   FAIL no begin record: write said 'signoff_stamp: build/signoff/level stamped'; check exited 0
+   pass run failed: write said 'signoff_stamp: build/signoff/level: verdict FAIL, not stamped'; check exited 1
+   FAIL constraint edited after the stamp, then write again without begin: write said 'signoff_stamp: build/signoff/level stamped'; check exited 0
+   test_signoff_stamp: 2 of 6 cases as expected
+
+On a copy of run top 21's build, ``begin`` and ``write`` on the top's sign-off folder took 1.6 and 1.5 s and wrote
+a stamp equal to the one of that run, and ``check`` then found that it stands. No whole sign-off run has been
+stamped with the new script yet.
+
 Not run
 -------
 

@@ -82,9 +82,10 @@ a limit that misstates the specification, and the last whole runs of both levels
   in run top 17), which would put a clean run near 7 hours.
 - `make signoff` with a planted failure of a tile script was not run whole; `make signoff-tile` was, and
   failed as it must (`runs/faults.rst`).
-- `scripts/signoff_stamp.py` takes the digest of a level's inputs when it stamps a run, at the end of the run,
-  not at its start, so a source changed while a sign-off run goes on would be stamped as if the run had read
-  it. In run top 21 the stamp was written 10 s before the next commit was pulled into the clone.
+- The stamps of runs tile 11 and top 21 were written by the earlier `scripts/signoff_stamp.py`, which took the
+  digest at the end of a run (in run top 21, 10 s before the next commit was pulled into the clone). The script
+  now records the inputs at the run's start and stamps no run whose inputs changed meanwhile
+  (`runs/faults.rst`, "Sign-off stamp taken at the run's start"); no whole sign-off run has been stamped by it.
 - The tile's own sign-off times its inputs from a BUFx4 at an ideal edge, not at the 320 ps that the top may
   deliver; the views cover the top's side (`runs/tile_pin_slew.rst`).
 - Hold buffers: the signed-off top carries 16,114 (12,561 after the tree, 1,021 at global route, 2,532 in the
@@ -112,7 +113,7 @@ The test command is
 
     make ci
 
-which runs the model's self-test, the bench on the RTL for both levels, coverage, the mutants, the flows of
+which runs the model's self-test, the sign-off stamp's test, the bench on the RTL for both levels, coverage, the mutants, the flows of
 both levels through placement with their floorplan and scan checks, and `signoff run --early` on both levels.
 It runs three streams side by side: the function checks and the mutants on cores 0 to 6, and the layout part
 on cores 7 to 14. In streams it passed in 36.9 minutes in a clean clone with an empty `HOME` on `bca989f`
@@ -122,6 +123,7 @@ on cores 7 to 14. In streams it passed in 36.9 minutes in a clean clone with an 
 |---|---|
 | `make model` | self-test of the reference model against the committed vectors |
 | `make vectors` | writes `tests/cases/*.hex` from `model/gen_vectors.py` |
+| `make stamp-test` | six played sign-off runs on a small project in a temporary folder, which `scripts/signoff_stamp.py` must stamp or refuse as stated |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make coverage`, `make mutants` | the coverage and mutant checks on the top bench |
 | `make equivalence` | Yosys proofs that surviving mutants change no port (`tests/equivalence/README.rst`), outside CI |
