@@ -196,13 +196,28 @@ skipped the floorplan check after the SLVT failure. ``1d15a0f`` gives each repor
 
 ``make signoff`` runs ``make signoff-tile`` beside the top's layout and exits with a failure when the tile's
 part failed, after it has run the top's sign-off (``Makefile``, target ``signoff``). The whole ``make signoff``
-was not run with the planted failure, because its top part takes more than four hours. The recipe's status
-line was seen in the make signoff of run top 20, whose top layout first stopped at the tree:
+ran with the planted failure (``make signoff TILE_SLVT_LIMIT_PCT=0 TOP_SCRIPTS_DELAY_S=0``) in a fresh clone of
+commit ``d8a262b`` with a copy of run top 21's ``build/``, from 11:35:44 to 13:25:42 UTC on 2026-12-27. Every
+flow stage of both levels was up to date, and both sign-off runs stood on their stamps, so the run consisted of
+the tile's scripts and then the top's; the delay before the top's scripts, which waits for a sign-off run's
+extraction, was set to 0, since no sign-off run was made. Lines of its log:
 
 .. code-block:: text
 
-   signoff: exit status of the tile's sign-off and scripts 0, top layout 2, top sign-off 1
-   make: *** [Makefile:235: signoff] Error 1
+   slvt_share: FAIL, SLVT 19.6% is over the limit of 0%
+   make[2]: *** [Makefile:102: tile-slvt] Error 1
+   scan_shift: PASS bc7e_tile
+   make[2]: Target 'tile-scripts' not remade because of errors.
+   make[1]: *** [Makefile:258: signoff-tile] Error 2
+   signoff_stamp: build/signoff/bc7e_tile: SIGNOFF PASS on the same inputs stands
+   signoff_stamp: build/signoff/bc7e_top: SIGNOFF PASS on the same inputs stands
+   scan_shift: PASS bc7e_top
+   signoff: exit status of the tile's sign-off and scripts 2, top layout 0, top sign-off 0
+   make: *** [Makefile:250: signoff] Error 1
+
+The top's scripts all passed on run top 21's databases in that run: SLVT, fanout (5 loads), floorplan, routed
+wires, four-state reset, flat timing in both modes at SS and FF (setup +13.8 ps at SS, hold +8.2 ps at FF, the
+figures of run top 21) and scan shift through 10 of 10 chains (98 minutes, 37 of them compiling).
 
 Sign-off stamp taken at the run's start
 ---------------------------------------

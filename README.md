@@ -37,7 +37,10 @@ Three changes since the previous run of record (`fe86644`, runs tile 10 and top 
   first route and at 1.55 at both corners in its ECO rounds (`27c253b`); on the signed-off top the worst SRAM
   input has +68.6 ps of hold at SS and +39.2 ps at FF (one-corner sessions on sign-off's extraction, not
   sign-off's own report).
-- `make signoff` fails when the tile's sign-off or any of the tile's scripts fails (`runs/faults.rst`).
+- `make signoff` fails when the tile's sign-off or any of the tile's scripts fails. The whole command, run on
+  `d8a262b` with an SLVT limit of 0% planted for the tile and run top 21's build, ended with "exit status of the
+  tile's sign-off and scripts 2, top layout 0, top sign-off 0" and failed, and every top script passed in it
+  (`runs/faults.rst`).
 
 The figures in the table below are from runs tile 10 (tile 11 gave the same sign-off figures) and top 21 unless
 a row names another run.
@@ -80,8 +83,6 @@ a limit that misstates the specification, and the last whole runs of both levels
   not been run; the last clean one took 6 hours 10 minutes (`fe86644`). The top's layout took longer in runs
   top 20 and 21 (first route 73.3 min, second route 55.1 min, final round 60.9 min, against 47.0, 37.4 and 33.0
   in run top 17), which would put a clean run near 7 hours.
-- `make signoff` with a planted failure of a tile script was not run whole; `make signoff-tile` was, and
-  failed as it must (`runs/faults.rst`).
 - The stamps of runs tile 11 and top 21 were written by the earlier `scripts/signoff_stamp.py`, which took the
   digest at the end of a run (in run top 21, 10 s before the next commit was pulled into the clone). The script
   now records the inputs at the run's start and stamps no run whose inputs changed meanwhile
