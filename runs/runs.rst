@@ -426,3 +426,36 @@ that the stage was not reached.
      - 0 routing violations; DRC passes (560 of 2,800 windows)
      - 5,967 (sign-off)
      - Rebuild from a clean checkout (run top 21)
+   * - top 22b
+     - top
+     - as top 20's placement; scan inputs repaired to 10 ps, other endpoints to 25 (``SCAN_HOLD_MARGIN_PS``), chains as placed
+     - global route, 0 overflow
+     - -72.5 (global route, flow estimate, ``u_tile7/scan_in[0]``)
+     - -
+     - 9,522 hold buffers after the tree (3,956 on the way to a scan input)
+     - 0
+     - -
+     - -
+     - ``runs/top_route_7.rst``
+   * - top 22c
+     - top
+     - as top 22, with the two repair passes in the other order
+     - tree
+     - -
+     - -
+     - 7,127 hold buffers after the tree (709 on the way to a scan input)
+     - -
+     - -
+     - -
+     - ``runs/top_route_7.rst``
+   * - top 22
+     - top
+     - as top 20's placement (commit ``7c84da9``); scan inputs repaired to 10 ps, other endpoints to 25, chains one clock leaf at a time (``SCAN_REORDER``)
+     - first route, 0 violations, and the ECO's repair (``make signoff``, stopped later; see the record)
+     - -66.8 (global route, flow estimate, ``u_tile7/scan_in[0]``); -16.4 on the first route (sign-off's extraction, flow SDC)
+     - -
+     - 7,001 hold buffers after the tree (717 on the way to a scan input), 7,868 after global route; first route -70.8 ps at SS, -63.7 ps at FF, 559 endpoints below 0 at FF (sign-off's extraction); ECO 2,218 cells
+     - 0
+     - 0 routing violations on the first route; no DRC run
+     - -
+     - ``runs/top_route_7.rst``

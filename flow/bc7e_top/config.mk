@@ -92,7 +92,7 @@ export SCAN_EXCLUDE = *u_core_reset_sync* *u_cfg_reset_sync*
 export SCAN_CHAINS = {scan_in[8] scan_out[8] core_clk} {scan_in[9] scan_out[9] cfg_clk}
 # With SCAN_REORDER = 1, each chain runs through its flops one clock leaf at a time after the tree
 # (flow/scripts/scan_reorder.tcl), the leaves in a serpentine through strips SCAN_REORDER_STRIP_UM wide. Runs
-# top 13 and 14 used it; it is off, as in run top 11, until a routed run has shown it.
+# top 13, 14 and 22 used it; it is off, as in run top 21, until a whole sign-off run has shown it.
 export SCAN_REORDER = 0
 export SCAN_REORDER_STRIP_UM = 40
 
@@ -200,6 +200,12 @@ export CFG_CLOCK_ESTIMATE_LEAD_PS = 0
 # (flow.sdc), and is not routed.
 export HOLD_SLACK_MARGIN = 25
 export SRAM_HOLD_EXTRA_PS = 0
+# Where SCAN_HOLD_MARGIN_PS is set, the scan inputs of the top's own flops are repaired to it in the tree step,
+# at global route and in the first ECO round, and every other endpoint to the margins above
+# (flow/scripts/scan_hold_margin.tcl). With SCAN_REORDER = 1 as well and 10 ps, run top 22 took 7,001 hold
+# buffers after the tree against 12,561 (runs/top_route_7.rst); it has no whole sign-off run, so the setting is
+# empty, as in run top 21, and the flow repairs every endpoint to HOLD_SLACK_MARGIN.
+export SCAN_HOLD_MARGIN_PS =
 export SETUP_SLACK_MARGIN = 0
 
 # Slew is repaired to 80% of the limit and capacitance to 90%, because routed wires took 44 pins of run

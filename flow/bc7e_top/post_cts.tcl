@@ -244,6 +244,8 @@ foreach entry $::sram_clock_pins {
 source $::env(FLOW_SDC_FILE)
 
 # Repair setup and hold at both corners
+# With SCAN_HOLD_MARGIN_PS set, the scan inputs get a hold margin of their own (flow/scripts/scan_hold_margin.tcl).
+source $::env(FLOW_SCRIPTS_DIR)/scan_hold_margin.tcl
 # Hold repair after the tree takes 9,300 buffers or more (runs top 17 to 19), close to OpenROAD's default cap
 # of 20% of the instances, and the tree of run top 20 stopped at that cap (RSZ-0060, 10,528 buffers), so the
 # cap is raised to 30%.

@@ -11,5 +11,9 @@ if { [info procs orfs_detailed_placement] eq "" } {
   }
 }
 
+# With SCAN_HOLD_MARGIN_PS set, the scan inputs get a hold margin of their own in the repair at global route too
+# (flow/scripts/scan_hold_margin.tcl)
+source $::env(FLOW_SCRIPTS_DIR)/scan_hold_margin.tcl
+
 # Buffer long wires in the repair at global route too
 source $::env(FLOW_SCRIPTS_DIR)/long_wires.tcl

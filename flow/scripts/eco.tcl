@@ -187,6 +187,20 @@ if { [info exists ::env(ECO_SETUP_MARGIN_PS)] } {
 } else {
   repair_timing_helper -setup
 }
+# With SCAN_HOLD_MARGIN_PS set below the round's hold margin, every endpoint is first repaired to that margin,
+# and then every endpoint but the scan inputs to the round's margin, as in the flow's own repairs
+# (flow/scripts/scan_hold_margin.tcl); the mending rounds then take the scan inputs out too.
+set scan_hold_pins {}
+if { [info exists ::env(SCAN_HOLD_MARGIN_PS)] && $::env(SCAN_HOLD_MARGIN_PS) ne ""
+     && $::env(SCAN_HOLD_MARGIN_PS) < $::eco_hold_margin } {
+  source [file join $::env(FLOW_SCRIPTS_DIR) scan_hold_margin.tcl]
+  puts "eco: hold of every endpoint to $::env(SCAN_HOLD_MARGIN_PS) ps first"
+  set setup_keep [expr {[info exists ::env(ECO_HOLD_SETUP_PS)] ? $::env(ECO_HOLD_SETUP_PS) : 0}]
+  eco_repair -hold -setup_margin $setup_keep -hold_margin $::env(SCAN_HOLD_MARGIN_PS) -verbose
+  set scan_hold_pins [scan_hold_si_pins]
+  puts "eco: hold of every endpoint but [llength $scan_hold_pins] SI pins to $::eco_hold_margin ps"
+  set_false_path -hold -to $scan_hold_pins
+}
 if { [info exists ::env(ECO_HOLD_SETUP_PS)] } {
   eco_repair -hold -setup_margin $::env(ECO_HOLD_SETUP_PS) -hold_margin $::eco_hold_margin -verbose
 } else {
@@ -194,6 +208,9 @@ if { [info exists ::env(ECO_HOLD_SETUP_PS)] } {
 }
 if { [info exists ::env(ECO_HOLD_ROUNDS)] && $::env(ECO_HOLD_ROUNDS) > 0 } {
   source [file join $::env(FLOW_SCRIPTS_DIR) eco_hold_mend.tcl]
+}
+if { [llength $scan_hold_pins] > 0 } {
+  unset_path_exceptions -hold -to $scan_hold_pins
 }
 eco_report "after repair, on the parasitics read and estimates for changed nets"
 

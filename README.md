@@ -18,7 +18,9 @@ edge. `runs/bc7e_top_route.png` shows the signed-off top of run "top 21" under i
 Signed off at both levels on commit `27c253b`, in a resumed build: `SIGNOFF PASS bc7e_tile` (26 checks, run
 "tile 11") and `SIGNOFF PASS bc7e_top` (28 checks, run "top 21"), and every project script passed on the same
 databases (`runs/rebuild.rst`, "Run top 21"). The sign-off stamps of both levels still stand at `d976933`,
-which changed only the hand-off views and the integration guide. The design counts as signed off by one
+which changed only the hand-off views and the integration guide. Since then the flow's scripts have gained the
+scan inputs' own hold margin, off in `config.mk`; with it off, the ECO stage on run top 21's first route wrote
+a database byte for byte equal to that run's (`runs/top_route_7.rst`). The design counts as signed off by one
 `make signoff` run; this one was not from a clean checkout: it took run top 20's `build/` from a clone of
 `ddae047`, whose layout inputs differ from `27c253b` only in the ECO's script and the top's `config.mk`, so the
 tile and the top up to its first route were kept, and the ECO, both later routes, the final stage and both
@@ -90,8 +92,13 @@ a limit that misstates the specification, and the last whole runs of both levels
 - The tile's own sign-off times its inputs from a BUFx4 at an ideal edge, not at the 320 ps that the top may
   deliver; the views cover the top's side (`runs/tile_pin_slew.rst`).
 - Hold buffers: the signed-off top carries 16,114 (12,561 after the tree, 1,021 at global route, 2,532 in the
-  ECOs), against 11,663 in run top 18; 7,400 of the tree's are on scan links of the spine units. The plan's
-  saving (review row R10) is not met (`runs/top_route_6.rst`), and no new tree was tried after runs top 12 to 14.
+  ECOs), against 11,663 in run top 18; 7,513 of the tree's lie on the way to scan inputs of the spine units. The
+  plan's saving (review row R10) is not met (`runs/top_route_6.rst`). Run top 22 (`runs/top_route_7.rst`)
+  repaired the scan inputs to a hold margin of 10 ps and every other endpoint to 25 ps, with the chains run one
+  clock leaf at a time: 7,001 hold buffers after the tree and 7,868 after global route (12,561 and 13,582 in run
+  top 20), the first route with 0 violations in 60 minutes, and on sign-off's extraction of it 559 hold
+  endpoints below 0 at FF against 652. It has no whole sign-off run, so the settings (`SCAN_HOLD_MARGIN_PS`,
+  `SCAN_REORDER`) are off in `flow/bc7e_top/config.mk`.
 - Margins of the signed-off top that are small: setup +13.8 ps at SS, hold +9.5 ps at FF, port skew 41.2 ps
   against 47, clock pin slew 53.9 ps against 60 (33.4 ps in run top 18). That pin is one of nine flops of
   `u_feeder/quad_clk` behind the leaf buffer `clkbuf_4_2_0_u_feeder/quad_clk` (BUFx12f), which the tree placed
