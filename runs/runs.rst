@@ -450,7 +450,7 @@ that the stage was not reached.
      - ``runs/top_route_7.rst``
    * - top 22
      - top
-     - as top 20's placement (commit ``7c84da9``); scan inputs repaired to 10 ps, other endpoints to 25, chains one clock leaf at a time (``SCAN_REORDER``)
+     - as top 20's placement (the clone's commit ``7c84da9``: ``5b05410``'s flow with the settings on); scan inputs repaired to 10 ps, other endpoints to 25, chains one clock leaf at a time (``SCAN_REORDER``)
      - first route, 0 violations, and the ECO's repair (``make signoff``, stopped later; see the record)
      - -66.8 (global route, flow estimate, ``u_tile7/scan_in[0]``); -16.4 on the first route (sign-off's extraction, flow SDC)
      - -

@@ -72,8 +72,9 @@ a ``5_4_eco.odb`` byte for byte equal to run top 21's (SHA-1 ``43e14521...``): 2
 Route and sign-off
 ------------------
 
-Run top 22 went on in its clone with ``make signoff`` of commit ``7c84da9``, which sets ``SCAN_HOLD_MARGIN_PS``
-to 10 and ``SCAN_REORDER`` to 1 in ``flow/bc7e_top/config.mk``. Its tree step and global route are the ones
+Run top 22 went on in its clone with ``make signoff`` of the clone's commit ``7c84da9``: commit ``8822140`` with the
+flow files of ``5b05410`` (comments of ``scan_hold_margin.tcl`` aside), and ``SCAN_HOLD_MARGIN_PS`` at 10 and
+``SCAN_REORDER`` at 1 in ``flow/bc7e_top/config.mk``. Its tree step and global route are the ones
 above, run by hand with the same two settings on the command line; ``make signoff`` kept them, as their
 results were newer than their inputs, and built the first route and every later stage.
 
