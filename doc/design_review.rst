@@ -68,7 +68,7 @@ First review
      - Every SRAM input needs 55 ps of hold, which would cost about 2,900 hold buffers.
      - moderate
      - SRAM clock pins are planned about 50 ps ahead of the register tree.
-     - Hold at FF after the clock tree and the hold-buffer count, in runs "top 5" to "top 14". In run "top 11" the SRAM clocks came out 63.4 to 77.5 ps ahead of the register mean, and hold repair still inserted 9,126 buffers after the tree and 641 at global route. Its ECO round added 2,196 cells, and its final database holds 11,937 hold buffers. Sign-off hold at FF then passes (+7.2 ps after the slew round). Of the buffers after the tree, 3,698 drive scan inputs, not SRAM inputs, and the tree is balanced at SS only (run record "Top tree, sixth"). In the clean rebuild of commit ``b7c87ec`` (run "top 15", ``runs/rebuild.rst``), on the tile views with the top's clock edge and early arcs, hold repair inserted 9,234 buffers after the tree and 636 at global route, the ECO 2,641 cells, and the routed database before the slew round holds 12,487 hold buffers; that run's top was not signed off. Run "top 17", rebuilt on tile views with input slew limits (``runs/rebuild.rst``), inserted 9,322 after the tree, 685 at global route and 608 in its ECO, and its final database holds 11,663 hold buffers, with sign-off hold at FF of +11.5 ps. The run of record, run "top 18" (clean rebuild of commit ``fe86644``, ``runs/rebuild.rst``), gave the same counts (9,322, 685, 608 and 11,663 in the final database) and sign-off hold at FF of +11.5 ps. The plan's saving is not met in effect.
+     - Hold at FF after the clock tree and the hold-buffer count, in runs "top 5" to "top 14". In run "top 11" the SRAM clocks came out 63.4 to 77.5 ps ahead of the register mean, and hold repair still inserted 9,126 buffers after the tree and 641 at global route. Its ECO round added 2,196 cells, and its final database holds 11,937 hold buffers. Sign-off hold at FF then passes (+7.2 ps after the slew round). Of the buffers after the tree, 3,698 drive scan inputs, not SRAM inputs, and the tree is balanced at SS only (run record "Top tree, sixth"). In the clean rebuild of commit ``b7c87ec`` (run "top 15", ``runs/rebuild.rst``), on the tile views with the top's clock edge and early arcs, hold repair inserted 9,234 buffers after the tree and 636 at global route, the ECO 2,641 cells, and the routed database before the slew round holds 12,487 hold buffers; that run's top was not signed off. Run "top 17", rebuilt on tile views with input slew limits (``runs/rebuild.rst``), inserted 9,322 after the tree, 685 at global route and 608 in its ECO, and its final database holds 11,663 hold buffers, with sign-off hold at FF of +11.5 ps. The run of record, run "top 18" (clean rebuild of commit ``fe86644``, ``runs/rebuild.rst``), gave the same counts (9,322, 685, 608 and 11,663 in the final database) and sign-off hold at FF of +11.5 ps. Run "top 21", the run of record since (``runs/rebuild.rst``), holds 16,114 hold buffers (12,561 after the tree, 7,513 of them on the way to scan inputs), with sign-off hold at FF of +9.5 ps. Run "top 22" (``runs/top_route_7.rst``) repaired the scan inputs to 10 ps and ran the chains one clock leaf at a time: 7,001 hold buffers after the tree and 7,868 after global route; it has no sign-off run. The plan's saving is not met in effect.
    * - R11
      - Copying the south row's columns leaves a 90 um channel in the north row.
      - minor
