@@ -451,10 +451,10 @@ that the stage was not reached.
    * - top 22
      - top
      - as top 20's placement (the clone's commit ``7c84da9``: ``5b05410``'s flow with the settings on); scan inputs repaired to 10 ps, other endpoints to 25, chains one clock leaf at a time (``SCAN_REORDER``)
-     - first route, 0 violations, and the ECO's repair (``make signoff``, stopped later; see the record)
-     - -66.8 (global route, flow estimate, ``u_tile7/scan_in[0]``); -16.4 on the first route (sign-off's extraction, flow SDC)
-     - -
-     - 7,001 hold buffers after the tree (717 on the way to a scan input), 7,868 after global route; first route -70.8 ps at SS, -63.7 ps at FF, 559 endpoints below 0 at FF (sign-off's extraction); ECO 2,218 cells
+     - GDS (``make signoff``, stopped as its top sign-off began); sign-off's timing checks alone: ``SIGNOFF FAIL`` (setup, port skew)
+     - -2.7 (sign-off's timing checks, SS, ``u_collector/drain_pointer[1]`` to ``head_last_q``); -66.8 at global route (flow estimate)
+     - -0.003
+     - met, +9.3 ps at FF, +9.9 at SS, +10.2 at TT (sign-off's timing checks); 7,001 hold buffers after the tree (717 on the way to a scan input), 7,868 after global route, 10,086 in all; port skew 47.3 ps over 47.0
      - 0
      - 0 routing violations on the first route; no DRC run
      - -

@@ -95,3 +95,44 @@ route shows fewer hold endpoints below 0 at FF than run top 20's, and the ECO ad
 first pass repairs every endpoint to 10 ps and its second every endpoint but the scan inputs to 20 ps; after
 it, the worst hold on its estimates is +8.47 ps at FF, under the 10 ps that the final round repairs to on
 sign-off's extraction of the second route.
+
+The second route of the ECO's placement took 43.2 minutes (55.1 in run top 21). On sign-off's extraction of it,
+the final round read setup -13.23 ps at SS and hold +5.39 ps at FF with 0 hold endpoints below 0 (+3.59 and
++1.79 in run top 21), added 11 cells and resized 3, and routed every net again on the kept global routes; with
+the final stage, 36.0 and 12.1 minutes. From the first route to the GDS the top took 2 hours 42 minutes, against
+3 hours 34 minutes in runs top 20 and 21. The final database holds 10,086 hold buffers (16,114 in run top 21).
+
+The whole sign-off run of the top would have ended after this session's time, so ``make signoff`` was stopped
+when it began it (15:23 UTC), and sign-off's timing checks ran alone on the final database
+(``signoff run signoff/bc7e_top.toml --only parasitics,corners,slack,clocks,electrical -j 5``, 4.5 minutes):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 144 s
+   PASS  electrical   13 of 13 items passed, 144 s
+   FAIL  slack        41 of 42 items passed, 144 s
+           fail setup/func/SS: -0.00267 ns (at least 0), u_collector/drain_pointer[1]$_SDFFE_PN0P_/QN to u_collector/head_last_q$_SDFF_PN0_/D; 1 of 11125 endpoints miss, by 0.00267 ns in all
+   PASS  corners      11 of 11 items passed, 144 s
+   FAIL  clocks       15 of 16 items passed, 270 s
+           fail port_skew/func/SS/core_clk: 0.047307 ns (at most 0.04699), u_stream_in/in_data_q[254]$_DFF_P_/CLK at 0.7652, mean 0.7179; 7 of 394 port registers over
+   SIGNOFF FAIL bc7e_top (not signed off): 3 passed; failed: slack, clocks; not run: lock, design, bench, ...
+
+.. code-block:: text
+
+   figure                 run top 21 (of record)   run top 22
+   setup, SS / TT / FF    +13.8 / +137.5 / +187.7  -2.7 / +141.5 / +195.0 ps
+   hold, SS / TT / FF     +28.9 / +19.6 / +9.5     +9.9 / +10.2 / +9.3 ps
+   port skew, SS          41.2 ps                  47.3 ps (limit 47.0)
+   clock pin slew, TT     53.9 ps                  57.2 ps (limit 60)
+   hold buffers           16,114                   10,086
+
+Hold passes at every corner with 6,028 fewer hold buffers. The setup miss is run top 21's worst path: its
+launching flop is clocked 112 ps after the capturing one (819 against 707 ps, through eight and four balance
+delay buffers), and ``drain_pointer[1]`` drives 36, 13, 44 and 66 loads through four buffers. The final round
+had left it at +34.1 ps on its estimates, and its route on the kept global routes took that away. The port
+skew miss is seven ``u_stream_in`` input registers clocked up to 47.3 ps after the mean of the 394 port
+registers. Neither was repaired: another ECO round, its route, the final stage and a whole sign-off run take about three hours.
+
+Run top 22 is not signed off, and the two settings stay off in the committed ``config.mk``. To finish it: an
+ECO round on its final database that upsizes the drivers of ``drain_pointer[1]`` and moves the seven late port
+registers to an earlier leaf, then the route and a whole ``make signoff``.

@@ -95,10 +95,12 @@ a limit that misstates the specification, and the last whole runs of both levels
   ECOs), against 11,663 in run top 18; 7,513 of the tree's lie on the way to scan inputs of the spine units. The
   plan's saving (review row R10) is not met (`runs/top_route_6.rst`). Run top 22 (`runs/top_route_7.rst`)
   repaired the scan inputs to a hold margin of 10 ps and every other endpoint to 25 ps, with the chains run one
-  clock leaf at a time: 7,001 hold buffers after the tree and 7,868 after global route (12,561 and 13,582 in run
-  top 20), the first route with 0 violations in 60 minutes, and on sign-off's extraction of it 559 hold
-  endpoints below 0 at FF against 652. It has no whole sign-off run, so the settings (`SCAN_HOLD_MARGIN_PS`,
-  `SCAN_REORDER`) are off in `flow/bc7e_top/config.mk`.
+  clock leaf at a time: 7,001 hold buffers after the tree and 10,086 in the final database (12,561 and 16,114 in
+  runs top 20 and 21), and the top took 2 h 42 min from the first route to the GDS against 3 h 34 min.
+  Sign-off's timing checks alone on its final database pass hold at every corner (+9.3 ps at FF) but fail
+  setup by 2.7 ps at SS (run top 21's worst path) and port skew by 0.3 ps (47.3 against 47); it was not
+  repaired and has no whole sign-off run, so the settings (`SCAN_HOLD_MARGIN_PS`, `SCAN_REORDER`) are off in
+  `flow/bc7e_top/config.mk`.
 - Margins of the signed-off top that are small: setup +13.8 ps at SS, hold +9.5 ps at FF, port skew 41.2 ps
   against 47, clock pin slew 53.9 ps against 60 (33.4 ps in run top 18). That pin is one of nine flops of
   `u_feeder/quad_clk` behind the leaf buffer `clkbuf_4_2_0_u_feeder/quad_clk` (BUFx12f), which the tree placed
