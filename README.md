@@ -17,10 +17,11 @@ edge. `runs/bc7e_top_route.png` shows the signed-off top of run "top 21" under i
 
 Signed off at both levels on commit `27c253b`, in a resumed build: `SIGNOFF PASS bc7e_tile` (26 checks, run
 "tile 11") and `SIGNOFF PASS bc7e_top` (28 checks, run "top 21"), and every project script passed on the same
-databases (`runs/rebuild.rst`, "Run top 21"). The sign-off stamps of both levels still stand at `d976933`,
-which changed only the hand-off views and the integration guide. Since then the flow's scripts have gained the
-scan inputs' own hold margin, off in `config.mk`; with it off, the ECO stage on run top 21's first route wrote
-a database byte for byte equal to that run's (`runs/top_route_7.rst`). The design counts as signed off by one
+databases (`runs/rebuild.rst`, "Run top 21"). The sign-off stamps of both levels still stand at `3c8d6a3`
+(`scripts/signoff_stamp.py check` on run top 21's build). Since `27c253b` the hand-off views, the documents,
+the stamp script and the flow's scripts have changed; the flow's change is the scan inputs' own hold margin,
+off in `config.mk`, and with it off the ECO stage on run top 21's first route wrote a database byte for byte
+equal to that run's (`runs/top_route_7.rst`). The design counts as signed off by one
 `make signoff` run; this one was not from a clean checkout: it took run top 20's `build/` from a clone of
 `ddae047`, whose layout inputs differ from `27c253b` only in the ECO's script and the top's `config.mk`, so the
 tile and the top up to its first route were kept, and the ECO, both later routes, the final stage and both
