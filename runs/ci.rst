@@ -93,3 +93,10 @@ minutes here was not analysed; the flow and the tile did not change.
 from 09:43:19 to 10:20:11 UTC on 2026-12-27, on an otherwise idle machine. The layout stream set that time again:
 tile placement took 19.4 minutes beside the mutant check (which passed in 1,009 s), and the top's synthesis to
 placement ended at 10:17:52. The parts were not analysed further.
+
+``.ci/run`` in a clean clone of commit ``3c8d6a3`` (which adds ``make stamp-test`` to the function stream), with
+an empty ``HOME``, passed in 1,568 s (26.1 minutes), from 15:34:39 to 16:00:47 UTC on 2026-12-27, on an
+otherwise idle machine. Tile placement took 14.0 minutes and the top's synthesis to placement 8.1 minutes; the
+mutant check passed in 1,266 s with the same survivors, and its survivors were not tried for equivalence (its
+proof session had not finished within the check's time). Why tile placement took 19.4 minutes in the run on
+``bca989f`` and 14.0 here was not analysed.

@@ -107,8 +107,8 @@ a limit that misstates the specification, and the last whole runs of both levels
   `u_feeder/quad_clk` behind the leaf buffer `clkbuf_4_2_0_u_feeder/quad_clk` (BUFx12f), which the tree placed
   30 to 34 um from them: 10.9 ps at its output, 52 to 54 ps at the flops over 9.7 fF of wire (a session at TT
   on sign-off's extraction). No ECO moved or resized it.
-- CI: `.ci/run` on `bca989f` in a clean clone with an empty `HOME` passed in 36.9 minutes, set by its layout
-  stream (tile placement 19.4 minutes; `runs/ci.rst`), against an aim of 20.
+- CI: `.ci/run` on `3c8d6a3` in a clean clone with an empty `HOME` passed in 26.1 minutes (36.9 on `bca989f`),
+  set by its layout stream (tile placement 14.0 minutes; `runs/ci.rst`), against an aim of 20.
 - Mutants with no test: the tile's six and the top's seven. Three are proved equivalent at their level's ports:
   tile 23 and top 18 by `make equivalence` (`tests/equivalence/README.rst`), and top 12 by the mutant check's own
   proof in run top 19. For the other ten, `runs/signoff.rst` gives the reason why no port shows them, from the
@@ -127,7 +127,7 @@ The test command is
 which runs the model's self-test, the sign-off stamp's test, the bench on the RTL for both levels, coverage, the mutants, the flows of
 both levels through placement with their floorplan and scan checks, and `signoff run --early` on both levels.
 It runs three streams side by side: the function checks and the mutants on cores 0 to 6, and the layout part
-on cores 7 to 14. In streams it passed in 36.9 minutes in a clean clone with an empty `HOME` on `bca989f`
+on cores 7 to 14. In streams it passed in 26.1 minutes in a clean clone with an empty `HOME` on `3c8d6a3`
 (`runs/ci.rst`). `.ci/run` calls it.
 
 | Target | What it does |
